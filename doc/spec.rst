@@ -1,0 +1,407 @@
+Page recompression engine specification
+=======================================
+
+The page recompression engine (top module ``pce``) rebuilds a compressed 4 KB page whose new contents no longer
+fit its allocation. It receives the old compressed page, expands it into a page image with the page's old
+dictionary, counts the page's repeated 32-bit words in a banked count table, chooses up to 64 of them as the new
+dictionary, re-encodes every line against it and sends the recompressed page with a new size class. The block is
+built flat in ASAP7 for a 1.0 GHz core clock, and the memory-tiering controller carries two of them.
+
+The ports, registers, resets and the outcome of every case in which requests meet are given in
+``doc/interface.rst``. This document gives the page format, the algorithms, the pipeline, the memories, and the
+floorplan and clocking.
+
+Page format
+-----------
+
+A page holds 1,024 words of 32 bits, as 64 lines of 16 words. Line ``i`` holds words ``16i`` to ``16i + 15``.
+A compressed page is a sequence of 256-bit beats. Within a beat, bit 0 is the first bit, and a beat holds eight
+32-bit granules, granule ``g`` in bits ``[32g + 31 : 32g]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beats
+     - Contents
+   * - 0
+     - header
+   * - 1
+     - line-size table
+   * - 2 to ``1 + ceil(D / 8)``
+     - dictionary of ``D`` words, word ``d`` in granule ``d mod 8`` of beat ``2 + d / 8``, unused granules 0
+   * - the rest
+     - the 64 lines, one after another, as a stream of granules, the last beat filled up with zero granules
+
+Header beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Input page
+     - Output page
+   * - ``[15:0]``
+     - magic
+     - must be ``0x5043``
+     - ``0x5043``
+   * - ``[19:16]``
+     - size class
+     - ignored
+     - new size class, 1 to 9
+   * - ``[26:20]``
+     - dictionary count ``D``
+     - 0 to 64
+     - 0 to 64
+   * - ``[60:32]``
+     - page address
+     - ignored
+     - from the descriptor
+   * - ``[71:64]``
+     - tag
+     - ignored
+     - from the descriptor
+   * - ``[79:72]``
+     - length in beats
+     - ignored
+     - beats of this output page
+   * - other
+     -
+     - ignored
+     - 0
+
+The line-size table gives line ``i`` a 4-bit code in bits ``[4i + 3 : 4i]``. Code ``c`` below 15 means an encoded
+line of ``c + 1`` granules. Code 15 marks a raw line of 16 granules, which are the line's 16 words in order.
+
+An encoded line of ``n`` granules is the number ``L = (P << 32) | T`` cut into ``n`` granules, lowest first. ``T``
+holds the 16 two-bit tags, word ``j``'s tag in bits ``[2j + 1 : 2j]``. ``P`` is the concatenation
+``{f0, f1, ..., f15}`` of the words' payloads, with word 0's payload at the most significant end and word 15's in
+the lowest bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Format
+     - Payload
+     - Word
+   * - 0
+     - zero
+     - none
+     - 0
+   * - 1
+     - narrow
+     - 8 bits ``v``
+     - ``v``, zero-extended
+   * - 2
+     - dictionary
+     - 6 bits ``d``
+     - dictionary word ``d``
+   * - 3
+     - raw
+     - 32 bits
+     - the payload
+
+So ``n = ceil((32 + S) / 32)``, where ``S`` is the sum of the payload widths, and bits above ``32 + S`` are 0. A
+decoder takes word 15's payload from the lowest bits of ``P`` first and works up to word 0, so that every field
+sits at a fixed position once the ones below it have been shifted out.
+
+For example, a line whose words are all 0 but word 3 (``0x00000041``) and word 9 (``0x12345678``) has
+``T = 0x000C0040``, ``P = (0x41 << 32) | 0x12345678``, ``S = 40`` and ``n = 3``: granules ``0x000C0040``,
+``0x12345678`` and ``0x00000041``.
+
+Encoding rule
+-------------
+
+The output page is fully determined by the input page, the headroom and the new dictionary that the block
+chooses. Each word ``w`` is coded in the first format that applies: zero if ``w = 0``; narrow if ``w[31:8] = 0``;
+dictionary if ``w`` is dictionary word ``d`` and its encode lookup was issued before the encode cap; otherwise raw.
+A line whose encoding would need 16 or more granules is sent raw, with code 15. Every other line is sent encoded.
+
+The new dictionary holds at most 64 words. Each of them is neither zero nor narrow, occurs at least twice in the
+page, and has a hash bucket (below) that no other dictionary word has. Which words are chosen, and in which order,
+depends on the lane schedule and the caps, and a verifier takes it from the output page.
+
+The output length is ``B = 2 + ceil(D / 8) + ceil(G / 8)`` beats, where ``G`` is the sum of the 64 lines' granule
+counts. The size class is ``min(9, ceil((32 B + H) / 512))``, where ``H`` is the
+page's headroom in bytes, and ``headroom_short`` is set when ``32 B + H > 4608``. The largest page, 64 raw lines and
+a full dictionary, is 138 beats, 4,416 bytes, so class 9 (4,608 bytes) holds every page. In-place encoding never
+has to fall back to the plain page, because a raw line is kept as it was decoded.
+
+Hash and count table
+--------------------
+
+Word ``w`` hashes to the 9-bit bucket ``h = w[8:0] ^ w[17:9] ^ w[26:18] ^ {4'b0, w[31:27]}``. Its count-table
+bank is ``h[1:0]`` and its home row ``h[8:2]``. For example ``0x3F800000`` has ``h = 0x1E7``, bank 3, row 121.
+
+Each of the four banks is a 128 x 64 memory with a valid flip-flop for each row. A row holds one entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:0]``
+     - word
+   * - ``[39:32]``
+     - count, saturating at 255
+   * - ``[46:40]``
+     - link, a row of the same bank
+   * - ``[47]``
+     - link valid
+   * - ``[53:48]``
+     - dictionary index (encode only)
+   * - ``[54]``
+     - dictionary valid (encode only)
+   * - ``[63:55]``
+     - 0
+
+Colliding words are chained within their bank with coalesced links: a new entry takes the highest-numbered free
+row of the bank, whose valid bit is 0, so a chain can pass through another bucket's home row. Lookups compare the
+whole word, so this never gives a wrong match. The chain probe limit is 2: a word is looked for at its home row
+and at most one linked row, and is inserted only at one of those two depths.
+
+A build probe carries a word ``w`` and its multiplicity ``m`` (equal words merged in the lane, see "Lanes") and
+has this outcome at row ``r`` and depth ``p``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row ``r``
+     - Outcome
+   * - invalid (home row only)
+     - write ``{w, count m}`` at ``r``; counted
+   * - holds ``w``
+     - count ``+= m``; counted
+   * - another word, link valid, ``p = 1``
+     - retry at the link row, depth 2, in the lane's next slot for the bank
+   * - another word, no link, ``p = 1``
+     - take free row ``f``, write ``{w, count m}`` at ``f`` and the link ``f`` into ``r``; counted. With no free row,
+       or with the pending buffer full, nothing is written and the word is dropped
+   * - another word, ``p = 2``
+     - dropped
+
+A dropped word is not counted, so counts never exceed the truth. When a count goes from below 2 to 2 or more, the
+bank sends the word to the dictionary unit.
+
+The bank takes one probe a cycle and updates rows in a read-modify-write pipeline. Every probe sees the result of
+every probe that the bank took before it, in every cycle: the previous probe's write is forwarded into the compare
+stage, and so is every entry of the pending buffer. Chain extension writes two rows in one cycle. The row of the
+probe itself goes to the write port, and the new entry goes to a four-entry pending buffer, which drains in any
+cycle in which the write port is free. The buffer is emptied before the table is cleared.
+
+The dictionary unit gives a word the next index if the dictionary holds fewer than 64 words, the word's bucket is
+not yet set in the dictionary mask (a 512-bit flip-flop map of the buckets that hold a dictionary word), and the
+write queue in front of the new-dictionary memory has room. Otherwise the word gets no index. Words of several
+banks in one cycle are taken in bank order 0 to 3. The queue holds eight words and writes one a cycle.
+
+Between build and encode, all valid bits are cleared in one cycle, and every dictionary word ``d`` is written at its
+home row as ``{w, dictionary valid, index d}``. Since no two dictionary words share a bucket, this never collides,
+and an encode lookup is a single read of the home row. It hits if the row is valid, holds the word and has its
+dictionary bit set.
+
+Passes and caps
+---------------
+
+A page passes through receive and decode, build, dictionary move, encode, and pack. The count table serves one
+page at a time in build, move and encode, and sets the rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Length for one page at 4 lanes
+   * - receive and decode
+     - about 260 cycles (1 word a cycle in each lane), overlapped with the previous page's count-table passes
+   * - build
+     - until every lane has resolved its words, at most 400 cycles (the build cap)
+   * - drain and clear
+     - pending buffers, dictionary queue and probe pipeline, about 16 cycles
+   * - dictionary move
+     - one word a cycle, at most 64 cycles and 8 of pipeline
+   * - encode
+     - until every lane has coded its lines; lookups are issued only in the first 200 cycles (the encode cap)
+   * - pack
+     - up to 140 beats, overlapped with the next page's build
+
+The caps come from the busiest lane-bank pair. A lane owns a given count-table bank once every 4 cycles, so in
+400 cycles each of the 16 lane-bank pairs has 100 probe slots. A page of 1,024 distinct words gives each pair
+64 words on average and about 86 at three standard deviations, and with about one word in four needing a second
+probe at the chain limit of 2, the busiest pair needs about 108 slots. The cap of 400 cuts only that tail, which costs
+compression and never correctness. Encode looks up only words whose bucket is set in the dictionary mask, which is
+at most 64 of 512 buckets, so a page of distinct words issues about 1,024 x 64 / 512 = 128 lookups, 8 for each pair,
+and equal words in a lane's window share one lookup. 200 cycles give each pair 50 slots. With the build cap, 16
+cycles of drain and clear, 72 of move and 200 of encode, the count table is busy for at most 688 cycles a page, and
+encode's last lines and the pipeline take about 40 more, which leaves about 70 cycles of the 800 as margin.
+
+Words unresolved at the build cap are counted in ``BUILD_UNPROBED``. Dictionary candidates whose lookup had not
+been issued at the encode cap are coded raw and counted in ``ENCODE_UNPROBED``.
+
+Page image and lane schedules
+-----------------------------
+
+The page image holds two pages (slots 0 and 1) in 8 banks of 128 x 64. Word ``j`` (64 bits, page words
+``16i + 2j`` in the low half and ``16i + 2j + 1`` in the high half) of line ``i`` of slot ``s`` is stored in bank
+``(i + j) mod 8`` at row ``64 s + i``. An encoded line is written back over its own row in the same places, its
+granule ``g`` in the half ``g mod 2`` of word ``g / 2``. A raw line is not written back.
+
+A global cycle count ``t`` fixes the schedule. In cycle ``t``, lane ``k`` owns page bank ``(t + k) mod 8`` for reads
+and, separately, for writes, and owns count-table bank ``(t + k) mod M`` when that value is below 4, where
+``M = max(LANES, 4)``. Above four lanes a lane owns no count-table bank in some cycles. A lane only ever requests the
+bank that it owns, so no bank port gets two requests in a cycle, the crossbars never arbitrate, and both latencies
+are fixed.
+
+A lane moves a whole line through its page port in a burst of 8 consecutive cycles, in which it reads or writes
+word ``(t + k - i) mod 8`` of line ``i`` in cycle ``t``. Each lane port has one read and one write burst at a time.
+Lane ``k`` decodes, builds and encodes lines ``i`` with ``i mod LANES = k``, and the packer reads line ``i`` through
+lane port ``i mod LANES``. The packer's reads take precedence over the lane's own reads, and encode write-backs over
+decode writes, for a whole burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Page-bank read, 4 cycles exactly
+     - Count-table lookup, 5 cycles exactly
+   * - 0 to 1
+     - lane request register to crossbar register at the die centre
+     - lane request register to request register beside the bank
+   * - 1 to 2
+     - crossbar register to bank register beside the memory
+     - request register to memory address pins
+   * - 2 to 3
+     - bank register to memory address pins
+     - memory access, compare and forwarding into the bank's result register
+   * - 3 to 4
+     - memory access, wire back to the centre and 8:1 return mux into the lane's data register
+     - result register to the return crossbar register
+   * - 4 to 5
+     -
+     - return register to the lane's result register
+
+A write passes the same three registers as a read and is written at the edge at which a read issued in the same
+cycle takes its address, so that read returns the old data and a read issued in any later cycle sees the write. A pass that reads what another pass wrote starts at least 4 cycles after that pass's last write.
+
+Lanes
+-----
+
+A decode lane takes one line at a time from the receive unit, expands one word a cycle (word 15 first), looks up
+dictionary words in its own copy of the old dictionary, and writes the decoded line to the page image in one burst,
+while it expands the next line.
+
+An encode lane serves the build and encode passes. It reads its lines in bursts into a line buffer. In build, it
+passes over zero and narrow words, and moves the other words, two a cycle, into a window of 16 entries. A word equal
+to a waiting entry raises that entry's multiplicity instead of taking a new one. In each cycle the lane issues the
+oldest waiting entry for the count-table bank that it owns. An entry leaves the window when its probe is counted or
+dropped, and waits again for a retry. In encode, the lane classifies each word of a line, looks up the words whose
+bucket is set in the dictionary mask (equal words once), and after the last answer packs the line two words a cycle
+and writes it back if it is not raw. It reports each line's code to the packer's line-size table for that slot.
+
+Packer and media ports
+----------------------
+
+The packer keeps a line-size table for each page slot, so a long stall of the output port never lets a later page
+overwrite the sizes of the page being sent. It sums the 64 granule counts, forms the header, the line-size beat and
+the dictionary beats from the new-dictionary memory, then reads the lines in order and streams their granules. Up to
+four completions wait for ``cpl_ready``. With four waiting, the next output page waits.
+
+Every media input bit is captured by a flip-flop within about 20 um of its pin. ``media_in_ready`` is registered,
+and a two-beat skid buffer behind the input register takes the beats that arrive after ready falls. On the output
+side, ``media_out_data`` comes straight from an output register. A one-beat skid register beside it holds the beat
+that the packer sent in the cycle in which ready fell, and the packer advances on a registered space-available flag.
+``media_out_ready`` drives the enables of these 2 x 258 flip-flops through a buffer tree.
+
+Memories
+--------
+
+Every memory is a 1R1W register file behind the wrapper ``pce_sram_1r1w``. Both its clocks are ``clk``. A read
+gives its data after the rising edge at which the address is taken. A read and a write of one row at the same edge
+return the old data. Bits of ``wmask_in`` that are 1 are written. The project supplies the simulation models
+(``models/``), since the kit's models have other ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Count
+     - Use
+   * - ``u_page_bank_0`` to ``_7``
+     - fakeregfile_128x64
+     - 8
+     - page image, rows ``64 s`` to ``64 s + 63`` for slot ``s``
+   * - ``u_ct_bank_0`` to ``_3``
+     - fakeregfile_128x64
+     - 4
+     - count table
+   * - ``u_dec_lane_k.u_old_dict``
+     - fakeregfile_64x64
+     - LANES
+     - old dictionary, word ``d`` of slot ``s`` in half ``d mod 2`` of row ``32 s + d / 2``
+   * - ``u_dict.u_new_dict``
+     - fakeregfile_64x64
+     - 1
+     - new dictionary, laid out as the old one
+
+Each dictionary memory holds one dictionary for each page slot, so build of one page can fill its dictionary while
+the packer still sends the other's. At four lanes this is 17 macros, with 4,541 um2 of footprint. The macros have
+only typical timing views, so every timing figure across one is an estimate and carries a 10% derate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift mode
+   * - ``clk``
+     - 1,000 ps, setup uncertainty 30 ps, hold 10 ps
+     - 10,000 ps
+   * - ``ctl_clk``
+     - ``clk`` divided by 2 at its port, 2,000 ps, setup uncertainty 60 ps, hold 10 ps
+     - 10,000 ps
+
+The two clocks are synchronous, and paths between them are timed as ordinary paths. Only register levels cross:
+``CONFIG`` and ``HEADROOM`` into the core, and the core's counters and ``STATUS`` into the read multiplexer of the
+control domain. No synchronizer is needed.
+
+In ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and both clock ports carry the 100 MHz tester clock. Every flip-flop
+is a scan flip-flop with a synchronous reset. Clock gates are the ICG cell behind ``pce_clock_gate``, whose test enable
+is ``scan_en | test_mode``, so that every gate is open in test mode. There are 16 chains, stitched by placement, each
+within one clock domain. Chain 15 holds the control domain, so no chain needs a lockup latch.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3:2, long edge south, sized for 52% utilization from the first synthesis, and
+frozen with the RTL. The macros obstruct M1 to M4 only, so crossbar wires pass over them on M5 to M7. Data enters at
+the south-west corner, passes through the decode lanes on the west into the page banks, goes east to the encode lanes
+and the count table, and leaves at the south-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - centre
+     - crossbar registers and 8:1 return muxes, between a north and a south row of page banks
+   * - page-bank rows
+     - four facing pairs of page banks, each pair with its pins turned into a shared channel for both banks'
+       register stage
+   * - west
+     - decode lanes, the old-dictionary copies as facing pairs at the west edge, page control by the west pins
+   * - east
+     - encode lanes, the count-table banks as two facing pairs further east
+   * - south band
+     - media input stage and receive unit on the west half, packer and media output stage on the east half, new
+       dictionary beside the packer
+   * - north band
+     - AXI4-Lite registers by their pins
+
+Macros stay in R0 or MY, because their M4 pins lie on one vertical edge. Each has a 2 um halo, and its pin side a
+channel of at least 10 um, since a bank's 210 pins leave at a 0.144 um pitch and its inputs need room for hold buffers.
+The power grid has M1 rails, straps on M2, M5 and M6, and M8 and M9 carry the supply across the block, with its
+supply pins on M9. The macros' M4 supply stripes are strapped on M5. Each memory is taken as 3 mW for IR analysis, and
+the static drop stays within 3% of the supply on each rail.
