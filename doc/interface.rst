@@ -117,12 +117,13 @@ Descriptor
 
 ``desc_ready`` is high when all of these hold: the core is out of reset, ``CONFIG.enable`` is 1, no page is
 being received on the media input port, and one of the two page slots is free. A page holds its slot from
-the cycle its descriptor is accepted until its last line has been read for output (or, for a page that
-sends no output, until its completion is queued). So at most two pages are in flight, and a third
+the cycle its descriptor is accepted until its completion is queued, which is after the sink has taken its
+last output beat. So at most two pages are in flight, and a third
 descriptor waits.
 
 After a descriptor has been accepted, the block takes that page's beats on the media input port, and only
-those, up to and including the beat with ``media_in_last``. ``media_in_ready`` is low while no page is being
+those, up to and including the beat with ``media_in_last``. It takes at most one beat every second cycle, which is
+enough for the largest page (138 beats) in well under the 800 cycles of a page. ``media_in_ready`` is low while no page is being
 received. The controller may present the page's first beat in the same cycle as its descriptor, but the
 block takes it in a later cycle.
 
@@ -195,8 +196,10 @@ later host write, also one in the cycle of the completion handshake.
 An aborted page:
 
 - is always received to its ``media_in_last`` beat, and still passes through the block's passes;
-- sends no output page if the abort came before the first beat of its output page was offered;
-- otherwise sends its output page to ``media_out_last``, as a page that is not aborted would;
+- sends no output page if the abort came at least 4 edges before the first beat of its output page would be offered;
+- sends its output page to ``media_out_last``, as a page that is not aborted would, if the abort came at or after the
+  edge at which that first beat is offered;
+- in the 3 edges between, does either, and the completion tells which;
 - gets exactly one completion with status 1, whose ``beats`` field tells the controller how many beats it
   sent, so that it can discard them.
 
@@ -301,8 +304,9 @@ accepted.
 Resets
 ------
 
-Both resets are synchronous and active low. Every flip-flop of the block has a synchronous reset. The memory
-macros are not cleared, and no state is read from them before it is written.
+Both resets are synchronous and active low. Every control flip-flop of the block has a synchronous reset. Data
+registers whose contents only count through a reset valid flag (the media input register, line buffers) have none.
+The memory macros are not cleared, and no state is read from them before it is written.
 
 Each reset input is registered twice in its own clock domain before it reaches the logic. The core is in
 reset in every ``clk`` cycle that follows an edge at which ``rst_n`` was sampled low, and stays in reset

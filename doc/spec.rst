@@ -314,7 +314,8 @@ that the packer sent in the cycle in which ready fell, and the packer advances o
 Memories
 --------
 
-Every memory is a 1R1W register file behind the wrapper ``pce_sram_1r1w``. Both its clocks are ``clk``. A read
+Every memory is a 1R1W register file behind the wrapper ``pce_sram_1r1w``, whose macro instance is
+``u_sram.g_macro.u_macro`` (``u_old_dict.g_macro.u_macro`` and ``u_new_dict.g_macro.u_macro`` for the dictionaries). Both its clocks are ``clk``. A read
 gives its data after the rising edge at which the address is taken. A read and a write of one row at the same edge
 return the old data. Bits of ``wmask_in`` that are 1 are written. The project supplies the simulation models
 (``models/``), since the kit's models have other ports.
@@ -326,15 +327,15 @@ return the old data. Bits of ``wmask_in`` that are 1 are written. The project su
      - Macro
      - Count
      - Use
-   * - ``u_page_bank_0`` to ``_7``
+   * - ``g_page_bank[0..7].u_page_bank``
      - fakeregfile_128x64
      - 8
      - page image, rows ``64 s`` to ``64 s + 63`` for slot ``s``
-   * - ``u_ct_bank_0`` to ``_3``
+   * - ``g_ct_bank[0..3].u_ct_bank``
      - fakeregfile_128x64
      - 4
      - count table
-   * - ``u_dec_lane_k.u_old_dict``
+   * - ``g_dec_lane[k].u_dec_lane.u_old_dict``
      - fakeregfile_64x64
      - LANES
      - old dictionary, word ``d`` of slot ``s`` in half ``d mod 2`` of row ``32 s + d / 2``

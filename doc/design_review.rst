@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by working concrete cases through it. Each
+row gives the failing case, its severity, the fix that went into the specification, and the test or run that covers it.
+Rows R1 to R8 come from the first review of the plan, C1 to C5 from a second one, and S1 to S4 were found while the
+specification was written. Test names are bench runs (``+test=...``) or make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 5 lanes, lane 4 owned page bank ``(t + 8) mod 8`` and count-table bank ``(t + 4) mod 4``, the banks of lane 0, so
+       one 1R1W bank got two requests in a cycle.
+     - high
+     - Page bank ``(t + k) mod 8``. Count-table bank ``(t + k) mod max(LANES, 4)`` when below 4, otherwise none.
+     - Assertions in both crossbars that no bank is owned twice in a cycle, in every bench run and in ``make lanes``
+       (short runs at 3, 5 and 6 lanes).
+   * - R2
+     - A page of 1,024 copies of ``0x3F800000`` puts every probe on one count-table bank, 1,024 cycles of build and as
+       many of encode against 800.
+     - high
+     - Equal words in a lane's window merge into one probe with a multiplicity. Fixed cycle caps for build and encode.
+     - ``workload`` page mix (repeated word and pointer pages), ``directed``
+   * - R3
+     - 64 repeated words among 896 distinct ones need 776 to 888 cycles of build and encode on the busiest bank.
+     - high
+     - A 512-bit dictionary mask, so encode looks up only words whose bucket holds a dictionary word. Caps derived from the
+       busiest lane-bank pair.
+     - ``workload`` (``FIGURE page_cycles`` and the unprobed counts), ``directed``
+   * - R4
+     - Two dictionary words share a home row; the second one's encode lookup needs a chain step and misses the fixed
+       5-cycle latency.
+     - high
+     - The table is cleared after build and each dictionary word is moved to its home row. A word whose bucket already
+       holds a dictionary word gets no index.
+     - ``directed`` (two candidates in one bucket); assertion of exact 5-cycle answers in the encode lane; count-table unit
+       bench
+   * - R5
+     - 16 raw words need 544 bits, more than the line's 512-bit slot, and would overwrite the next line.
+     - high
+     - A line that needs 16 granules or more stays raw in place, code 15.
+     - ``directed`` (15 raw words and one narrow or dictionary word), random pages decoded back
+   * - R6
+     - Build of page N+1 overwrote dictionary entry 0 while page N's header waited on ``media_out_ready``.
+     - high
+     - One dictionary per page slot in each dictionary memory, and a queue in front of the new dictionary.
+     - ``stall`` (ready low for 20 cycles at each header beat, pages back to back, all decoded back)
+   * - R7
+     - With ``media_out_ready`` 1, 1, 0 at three edges, the packer moved on from a beat that the output register could not
+       take, and the beat was lost.
+     - medium
+     - A one-beat skid register beside the output register. The packer advances on a registered space flag.
+     - Random back-pressure in every run, beat-by-beat check. The ``media_out_ready`` path in every timing run.
+   * - R8
+     - Macro area was taken from Liberty (4,449 um2) instead of the LEF footprints (4,541 um2).
+     - low
+     - The footprints are used.
+     - Utilization figure of the floorplan check.
+   * - C1
+     - A notify for a page whose completion is already offered cannot change it, so the controller could take a success
+       and lose the host's write. Aborted input and output streams had no rule.
+     - high
+     - The completion is formed at the edge at which it is first offered and includes a notify of that edge. Later
+       notifies are the controller's. Aborted pages are received to their last beat, send their output page in full or not
+       at all, and get exactly one completion with status 1 and the number of beats sent.
+     - ``notify``
+   * - C2
+     - An incompressible page with one short line needs more than 4,096 bytes, and in-place encoding leaves no plain copy
+       to fall back to.
+     - high
+     - Size class 9 (4,608 bytes) holds the largest page of 138 beats, so no fallback is needed. Raw lines are never written
+       back.
+     - ``directed`` (63 random lines and one short line, class 9)
+   * - C3
+     - 64 consecutive chain extensions in one bank need two writes each. The buffer for the second write overflows, and
+       writes still pending at the end of build survive the clear and overwrite moved dictionary words.
+     - high
+     - A chain extension that finds the four-entry pending buffer full writes nothing and the word is dropped. The buffer
+       is emptied before the clear.
+     - Count-table unit bench (full buffer, clear after build); ``directed`` page that crowds one bank
+   * - C4
+     - A 550-cycle output stall let the next page's encode overwrite the line sizes that the packer was still using.
+     - high
+     - One line-size table for each page slot, released with the slot after the page's last beat.
+     - ``stall`` (550-cycle stall during an output page while the next page is encoded)
+   * - C5
+     - A reset of one clock domain alone made a toggle crossing show a request that nobody made, or repeat one.
+     - high
+     - No fix needed: only register levels cross between the two domains, no events. The specification states what each
+       reset alone does.
+     - ``reset`` runs: each reset alone in mid-traffic, at minimum length, in each cycle of a control-to-core transfer
+   * - S1
+     - With a two-stage reset pipeline, a port would still accept a transfer at the two edges after ``rst_n`` is first
+       sampled low, and the logic would then lose it.
+     - medium
+     - Every ready and valid output is gated by the first pipeline stage, and every accept qualified by it.
+     - ``reset`` runs, which check that no port transfers while its domain is in reset
+   * - S2
+     - A completion offered before the page's last output beat had left would let the controller free the old
+       allocation while the new page was still in the output register.
+     - medium
+     - The packer reports a page finished only when the sink has taken its last beat, and only then is the completion
+       queued.
+     - Every run checks that each completion follows its page's last beat
+   * - S3
+     - A page that sends no output (aborted or malformed) could overtake the previous page's beats and complete before it.
+     - medium
+     - A skipped page finishes only after the previous page's last beat has been taken, so completions stay in order.
+     - ``notify``, ``malformed``
+   * - S4
+     - Reading a line of 8 page words through one lane port in 8 cycles gives the words in rotated order, so a reader that
+       expects word 0 first would misplace them.
+     - low
+     - Every read returns its word index with the data, and readers place words by index.
+     - Every run (output checked beat by beat)
