@@ -180,15 +180,24 @@ has this outcome at row ``r`` and depth ``p``:
        or with the pending buffer full, nothing is written and the word is dropped
    * - another word, ``p = 2``
      - dropped
+   * - invalid, ``p = 2`` (cannot happen while links only point at valid rows)
+     - dropped, nothing written
 
 A dropped word is not counted, so counts never exceed the truth. When a count goes from below 2 to 2 or more, the
 bank sends the word to the dictionary unit.
 
 The bank takes one probe a cycle and updates rows in a read-modify-write pipeline. Every probe sees the result of
-every probe that the bank took before it, in every cycle: the previous probe's write is forwarded into the compare
-stage, and so is every entry of the pending buffer. Chain extension writes two rows in one cycle. The row of the
-probe itself goes to the write port, and the new entry goes to a four-entry pending buffer, which drains in any
-cycle in which the write port is free. The buffer is emptied before the table is cleared.
+every probe that the bank took before it, in every cycle. Three sources are forwarded into the compare stage, in this
+order: the result register (the previous probe's new value of its row), the four pending-buffer entries, and the write
+of the cycle before, which the memory missed because it took the read address at the same edge. Row matches are
+computed a cycle early and registered, so the memory's data passes a single 2:1 multiplexer.
+
+Chain extension writes two rows in one cycle. The link goes into the probed row through the write port, and the new
+entry goes into the lowest free slot of a four-entry pending buffer, with its row's valid bit set at once. The buffer is
+full when all four slots are taken at the start of the compare cycle, and an extension is then dropped. The lowest
+occupied slot drains in any cycle in which the write port is free. A later probe that writes a pending row takes that
+entry out of the buffer, so a stale entry never drains over a newer value. The buffer is emptied before the table is
+cleared, and the table is cleared at the start of build and again between build and encode.
 
 The dictionary unit gives a word the next index if the dictionary holds fewer than 64 words, the word's bucket is
 not yet set in the dictionary mask (a 512-bit flip-flop map of the buckets that hold a dictionary word), and the

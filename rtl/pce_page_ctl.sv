@@ -543,7 +543,7 @@ module pce_page_ctl
   assign enc_slot = table_ptr;
   assign dict_build_start = build_start_q;
   assign dict_slot = table_ptr;
-  assign ct_clear = clear_q;
+  assign ct_clear = clear_q | build_start_q;
   assign dict_move_start = move_start_q;
 
   // Pack
