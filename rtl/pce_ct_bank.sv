@@ -388,7 +388,7 @@ module pce_ct_bank
 
   // Interface rules
   a_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    rsp.valid == $past(req.valid, 3));
+    ($past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3)) === 1'b1 |-> rsp.valid == $past(req.valid, 3));
   a_home_row: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (req.valid && !req.depth2) |-> (word_hash(req.word) == {req.row, 2'(BANK)}));
   a_encode_depth: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

@@ -100,7 +100,7 @@ module pce_ct_xbar
 
     // Every request is answered exactly 4 cycles later, and only then
     a_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      lane_rsp[k].valid == $past(lane_req[k].valid, 4));
+      ($past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4)) === 1'b1 |-> lane_rsp[k].valid == $past(lane_req[k].valid, 4));
   end
 
   for (genvar c = 0; c < CT_BANKS; c++) begin : g_bank_check

@@ -135,7 +135,7 @@ module pce_xbar
   // Read data exactly 4 cycles after the request
   for (genvar k = 0; k < LANES; k++) begin : g_lane_check
     a_read_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      lane_rd_valid[k] == $past(lane_rd_en[k], 4));
+      ($past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4)) === 1'b1 |-> lane_rd_valid[k] == $past(lane_rd_en[k], 4));
   end
 
 endmodule
