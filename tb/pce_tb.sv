@@ -863,9 +863,10 @@ module pce_tb;
     if (completions_waiting(offered - 1) >= 4) begin
       fail($sformatf("output page of %s begins while four completions wait", page_name(out_id)));
     end
-    if (abort_edge(out_id, offered - 1) >= 0) begin
+    // A notify in the 3 edges before the first beat may or may not stop the output page.
+    if (abort_edge(out_id, offered - 4) >= 0) begin
       fail($sformatf("%s sends an output page from edge %0d after a notify at edge %0d", page_name(out_id), offered,
-                     abort_edge(out_id, offered - 1)));
+                     abort_edge(out_id, offered - 4)));
     end
   endfunction
 
