@@ -315,7 +315,8 @@ the dictionary beats from the new-dictionary memory, then reads the lines in ord
 four completions wait for ``cpl_ready``. With four waiting, the next output page waits.
 
 Every media input bit is captured by a flip-flop within about 20 um of its pin. ``media_in_ready`` is registered,
-and a two-beat skid buffer behind the input register takes the beats that arrive after ready falls. On the output
+and the input register holds each beat until a one-beat skid buffer behind it takes it, which leaves room for the beat
+that arrives after ready falls. On the output
 side, ``media_out_data`` comes straight from an output register. A one-beat skid register beside it holds the beat
 that the packer sent in the cycle in which ready fell, and the packer advances on a registered space-available flag.
 ``media_out_ready`` drives the enables of these 2 x 258 flip-flops through a buffer tree.

@@ -1,7 +1,8 @@
 // Decode lane. It takes a line from the receive unit and expands one word a cycle, word 15 first, by shifting the
-// payload down by each word's field width, and looks dictionary words up in its own copy of the old dictionary. The
-// expanded line goes to a write buffer, which the lane port sends in one 8-cycle burst while the next line expands.
-// A line of code 15 is raw and goes to the write buffer as it came.
+// payload down by each word's field width, and looks dictionary words up in its own copy of the old dictionary.
+// Decoded words go into the same line register at their own places above the payload, which always fits below them.
+// A finished line moves to a write buffer, which the lane port sends in one 8-cycle burst while the next line
+// expands, and a raw line (code 15) goes there as it came.
 
 module pce_dec_lane
   import pce_pkg::*;
@@ -32,14 +33,17 @@ module pce_dec_lane
 );
 
   // Line in expansion
-  // Bits 31:0 of the body hold the tags, word 15's at the top, and bits 511:32 the payload, word 15's field lowest.
+  // The receive unit sends an encoded line with its tags' granule at the top, so the payload starts at bit 0 of the
+  // line register. The tags are copied apart, word 15's at the top, and slot 15 holds them only until word 15 is
+  // decoded, since a payload has at most 15 granules.
   logic cur_valid_q;
   logic cur_raw_q;
   logic cur_slot_q;
   logic [5:0] cur_index_q;
   logic [3:0] cur_code_q;
   logic [3:0] word_q;
-  logic [511:0] body_q;
+  logic [31:0] tags_q;
+  logic [15:0][31:0] body_q;
   logic [9:0] width_sum_q;
   logic line_ready_q;
 
@@ -50,18 +54,19 @@ module pce_dec_lane
   logic s2_dict_q;
   logic s2_half_q;
   logic s2_bad_q;
+  logic [3:0] s2_word_q;
   logic [31:0] s2_value_q;
   logic bad_seen_q;
+  logic malformed_q;
+  logic malformed_slot_q;
 
-  // Expansion buffer and its line
-  logic [511:0] expand_q;
-  logic expand_full_q;
+  // Line whose last words are in flight
   logic expand_slot_q;
   logic [5:0] expand_index_q;
   logic [3:0] expand_code_q;
 
   // Write buffer
-  logic [511:0] write_q;
+  logic [15:0][31:0] write_n_q;
   logic write_full_q;
   logic [6:0] write_row_q;
   logic write_req_q;
@@ -71,8 +76,8 @@ module pce_dec_lane
   logic [31:0] field;
   logic [5:0] width;
 
-  assign tag = body_q[31:30];
-  assign field = body_q[63:32];
+  assign tag = tags_q[31:30];
+  assign field = body_q[0];
 
   always_comb begin
     case (tag)
@@ -84,29 +89,30 @@ module pce_dec_lane
   end
 
   // Flow control
+  // Word 0 issues only when the write buffer is free, since the line moves into it at that edge. Its decoded value
+  // follows a cycle later into the buffer's lowest slot, and word 1's, if still in the second stage, goes along
+  // with the move.
   logic take;
+  logic write_free;
   logic issue;
   logic issue_first;
   logic issue_last;
-  logic line_complete;
-  logic write_free;
   logic move;
+  logic patch;
   logic pass_raw;
   logic write_load;
-  logic expand_full_d;
+  logic write_full_d;
 
   assign take = line_valid & line_ready_q;
-  assign line_complete = expand_full_q | (s2_valid_q & s2_last_q);
   assign write_free = !write_full_q | wr_done;
-  assign move = line_complete & write_free;
-  assign expand_full_d = line_complete & !move;
-  assign pass_raw = cur_valid_q & cur_raw_q & !s2_valid_q & !expand_full_q & write_free;
-  assign write_load = move | pass_raw;
-
-  // A line starts only when the expansion buffer is free for its first word. Words after the first never wait.
-  assign issue = cur_valid_q & !cur_raw_q & !((word_q == 4'd15) & expand_full_d);
+  assign issue = cur_valid_q & !cur_raw_q & ((word_q != 4'd0) | write_free);
   assign issue_first = issue & (word_q == 4'd15);
   assign issue_last = issue & (word_q == 4'd0);
+  assign move = issue_last;
+  assign patch = s2_valid_q & s2_last_q;
+  assign pass_raw = cur_valid_q & cur_raw_q & write_free;
+  assign write_load = move | pass_raw;
+  assign write_full_d = write_load | (write_full_q & !wr_done);
 
   // Line register
   logic cur_valid_d;
@@ -148,46 +154,27 @@ module pce_dec_lane
       end else if (issue) begin
         width_sum_q <= width_sum_q + {4'd0, width};
       end
-      // Ready one cycle ahead: a line in its last word issues it for sure, so the next line can load behind it. A raw
-      // line keeps word 15.
-      line_ready_q <= !cur_valid_d | (word_d == 4'd0);
+      // Ready one cycle ahead: a line that reaches word 0 while the write buffer stays free issues it for sure, so
+      // the next line can load behind it. A raw line keeps word 15.
+      line_ready_q <= !cur_valid_d | ((word_d == 4'd0) & !write_full_d);
     end
   end
 
   assign line_ready = line_ready_q;
 
-  // Payload shifter
-  logic [511:0] body_d;
-  logic body_load;
-  logic body_clk;
+  // Tags
+  logic tags_clk;
 
-  always_comb begin
-    body_d[31:0] = {body_q[29:0], 2'b00};
-    case (tag)
-      TAG_ZERO: body_d[511:32] = body_q[511:32];
-      TAG_NARROW: body_d[511:32] = {8'd0, body_q[511:40]};
-      TAG_DICT: body_d[511:32] = {6'd0, body_q[511:38]};
-      default: body_d[511:32] = {32'd0, body_q[511:64]};
-    endcase
-  end
-
-  assign body_load = take | issue | !reset_n;
-
-  pce_clock_gate u_body_gate (
+  pce_clock_gate u_tags_gate (
     .clk(clk),
-    .enable(body_load),
+    .enable(take | issue),
     .test_enable(test_enable),
-    .gated_clk(body_clk)
+    .gated_clk(tags_clk)
   );
 
-  always_ff @(posedge body_clk) begin
-    if (!reset_n) begin
-      body_q <= '0;
-    end else if (take) begin
-      body_q <= line.data;
-    end else begin
-      body_q <= body_d;
-    end
+  // No reset: the tags count only through cur_valid_q
+  always_ff @(posedge tags_clk) begin
+    tags_q <= take ? line.data[511:480] : {tags_q[29:0], 2'b00};
   end
 
   // Dictionary copy
@@ -231,6 +218,7 @@ module pce_dec_lane
       s2_dict_q <= 1'b0;
       s2_half_q <= 1'b0;
       s2_bad_q <= 1'b0;
+      s2_word_q <= 4'd0;
       s2_value_q <= 32'd0;
     end else begin
       s2_valid_q <= issue;
@@ -240,6 +228,7 @@ module pce_dec_lane
         s2_dict_q <= tag == TAG_DICT;
         s2_half_q <= field[0];
         s2_bad_q <= (tag == TAG_DICT) & ({1'b0, field[5:0]} >= dict_count[cur_slot_q]);
+        s2_word_q <= word_q;
         s2_value_q <= value;
       end
     end
@@ -259,33 +248,55 @@ module pce_dec_lane
   assign length_bad = 5'((width_sum_q + 10'd31) >> 5) != {1'b0, expand_code_q};
   assign line_bad = (bad_seen_q & !s2_first_q) | s2_bad_q | length_bad;
 
-  // Expansion buffer
-  logic expand_load;
-  logic expand_clk;
+  // Payload shifter and decoded words
+  // Issuing word j shifts slots 0 to j - 1 down by its field width, and word j goes to slot j a cycle later. The
+  // payload of words 0 to j - 1 is at most 32 j bits, so it never reaches a decoded word. A zero word moves nothing.
+  logic [15:0] below_word;
 
-  assign expand_load = s2_valid_q | !reset_n;
+  assign below_word = ~(16'hFFFF << word_q);
 
-  pce_clock_gate u_expand_gate (
-    .clk(clk),
-    .enable(expand_load),
-    .test_enable(test_enable),
-    .gated_clk(expand_clk)
-  );
+  for (genvar s = 0; s < 16; s++) begin : g_slot
+    logic shift_slot;
+    logic word_slot;
+    logic slot_clk;
+    logic [31:0] shifted;
+    logic [31:0] slot_q;
 
-  always_ff @(posedge expand_clk) begin
-    if (!reset_n) begin
-      expand_q <= '0;
-    end else begin
-      expand_q <= {expand_q[479:0], word};
+    if (s < 15) begin : g_shift
+      logic [57:0] upper;
+
+      assign upper = {body_q[s + 1], body_q[s][31:6]};
+      assign shifted = (tag == TAG_NARROW) ? upper[33:2] : ((tag == TAG_DICT) ? upper[31:0] : upper[57:26]);
+    end else begin : g_top
+      assign shifted = 32'd0;
     end
-  end
 
-  logic malformed_q;
-  logic malformed_slot_q;
+    assign shift_slot = issue & (tag != TAG_ZERO) & below_word[s];
+    assign word_slot = s2_valid_q & !s2_last_q & (s2_word_q == 4'(s));
+
+    pce_clock_gate u_gate (
+      .clk(clk),
+      .enable(take | shift_slot | word_slot),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    // No reset: the register counts only through cur_valid_q
+    always_ff @(posedge slot_clk) begin
+      if (take) begin
+        slot_q <= line.data[32 * s +: 32];
+      end else if (word_slot) begin
+        slot_q <= word;
+      end else begin
+        slot_q <= shifted;
+      end
+    end
+
+    assign body_q[s] = slot_q;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      expand_full_q <= 1'b0;
       expand_slot_q <= 1'b0;
       expand_index_q <= 6'd0;
       expand_code_q <= 4'd0;
@@ -293,7 +304,6 @@ module pce_dec_lane
       malformed_q <= 1'b0;
       malformed_slot_q <= 1'b0;
     end else begin
-      expand_full_q <= expand_full_d;
       if (issue_first) begin
         expand_slot_q <= cur_slot_q;
         expand_index_q <= cur_index_q;
@@ -302,7 +312,7 @@ module pce_dec_lane
       if (s2_valid_q) begin
         bad_seen_q <= (bad_seen_q & !s2_first_q) | s2_bad_q;
       end
-      malformed_q <= s2_valid_q & s2_last_q & line_bad;
+      malformed_q <= patch & line_bad;
       malformed_slot_q <= expand_slot_q;
     end
   end
@@ -311,35 +321,38 @@ module pce_dec_lane
   assign malformed_slot = malformed_slot_q;
 
   // Write buffer, held from the request to the end of the burst
-  logic [511:0] write_d;
-  logic write_gate_enable;
-  logic write_clk;
+  // The buffer is stored inverted, because the kit's flops have only an inverted output, which then drives wr_line
+  // with no inverter.
+  for (genvar s = 0; s < 16; s++) begin : g_write
+    logic load;
+    logic slot_clk;
+    logic [31:0] slot_line;
+    logic [31:0] slot_n_q;
 
-  always_comb begin
-    if (pass_raw) begin
-      write_d = body_q;
-    end else if (expand_full_q) begin
-      write_d = expand_q;
-    end else begin
-      write_d = {expand_q[479:0], word};
+    if (s == 0) begin : g_low
+      assign load = pass_raw | patch;
+      assign slot_line = pass_raw ? body_q[0] : word;
+    end else if (s == 1) begin : g_word_one
+      assign load = write_load;
+      assign slot_line = (move & s2_valid_q) ? word : body_q[1];
+    end else begin : g_high
+      assign load = write_load;
+      assign slot_line = body_q[s];
     end
-  end
 
-  assign write_gate_enable = write_load | !reset_n;
+    pce_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
 
-  pce_clock_gate u_write_gate (
-    .clk(clk),
-    .enable(write_gate_enable),
-    .test_enable(test_enable),
-    .gated_clk(write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    if (!reset_n) begin
-      write_q <= '0;
-    end else begin
-      write_q <= write_d;
+    // No reset: the buffer counts only through write_full_q
+    always_ff @(posedge slot_clk) begin
+      slot_n_q <= ~slot_line;
     end
+
+    assign write_n_q[s] = slot_n_q;
   end
 
   logic line_done_q;
@@ -353,8 +366,8 @@ module pce_dec_lane
       line_done_q <= 1'b0;
       line_done_slot_q <= 1'b0;
     end else begin
-      write_full_q <= write_load | (write_full_q & !wr_done);
-      write_req_q <= write_load | (write_req_q & !wr_grant);
+      write_full_q <= write_full_d;
+      write_req_q <= pass_raw | patch | (write_req_q & !wr_grant);
       if (pass_raw) begin
         write_row_q <= {cur_slot_q, cur_index_q};
       end else if (move) begin
@@ -367,7 +380,7 @@ module pce_dec_lane
 
   assign wr_req = write_req_q;
   assign wr_row = write_row_q;
-  assign wr_line = write_q;
+  assign wr_line = ~write_n_q;
   assign line_done = line_done_q;
   assign line_done_slot = line_done_slot_q;
 
@@ -375,9 +388,11 @@ module pce_dec_lane
   a_lane_line: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     take |-> (int'(line.index) % LANES) == LANE);
   a_no_stall: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    (cur_valid_q & !cur_raw_q & (word_q != 4'd15)) |-> issue);
-  a_expand_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    (s2_valid_q & s2_first_q) |-> !expand_full_q);
+    (cur_valid_q & !cur_raw_q & (word_q != 4'd0)) |-> issue);
+  a_take_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    take |-> !cur_valid_q | issue_last);
+  a_patch_full: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    patch |-> write_full_q & !write_req_q);
   a_write_done: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     wr_done |-> write_full_q & !write_req_q);
 

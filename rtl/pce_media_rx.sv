@@ -1,7 +1,8 @@
 // Receive unit. It takes one compressed page at a time from the media input port, checks the header and the page
 // length, writes the dictionary into every old-dictionary copy and hands the 64 lines in order to the decode lanes.
-// Beats pass the input register and a two-beat skid buffer, and lines are cut from a window of four beats by a
-// rotator on the registered granule pointer.
+// A beat waits in the input register until a one-beat skid buffer takes it, and the parser reads the skid buffer.
+// Each line is gathered in a 16-granule line register, one piece of a beat a cycle through a rotator, and moves on
+// to the output register for its lane.
 
 module pce_media_rx
   import pce_pkg::*;
@@ -39,19 +40,6 @@ module pce_media_rx
     PARSE_DRAIN
   } parse_state_t;
 
-  // Input register
-  // These flops have no reset, so that every pin drives one flop and nothing else. Their contents count only when
-  // took_q, which is reset, says that the port was ready at the edge that loaded them.
-  logic [255:0] in_data_q;
-  logic in_valid_q;
-  logic in_last_q;
-
-  always_ff @(posedge clk) begin
-    in_data_q <= media_in_data;
-    in_valid_q <= media_in_valid;
-    in_last_q <= media_in_last;
-  end
-
   // Port handshake
   logic ready_q;
   logic took_q;
@@ -59,94 +47,93 @@ module pce_media_rx
   logic port_slot_q;
   logic beat_in;
   logic receiving_d;
-  logic [1:0] skid_count_q;
-  logic [1:0] skid_count_d;
+  logic in_hold_q;
+  logic in_hold_d;
+  logic in_beat;
+  logic move;
+  logic skid_full_q;
+  logic skid_full_d;
   logic pop;
+
+  // Input register
+  // Every pin drives one flop and nothing else. The register loads only at an edge that can take a beat and has
+  // no reset, since took_q, which is reset, says whether that edge took one.
+  logic in_clk;
+  logic [255:0] in_data_q;
+  logic in_valid_q;
+  logic in_last_q;
+  logic in_slot_q;
 
   assign media_in_ready = ready_q & early_n;
   assign beat_in = in_valid_q & took_q;
   assign receiving_d = start | (receiving_q & !(beat_in & in_last_q));
   assign busy = receiving_q;
 
-  // Ready is high in every second cycle at most. The last bit of a beat is seen only in the cycle after the beat was
+  pce_clock_gate u_in_gate (
+    .clk(clk),
+    .enable(media_in_ready),
+    .test_enable(test_enable),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data_q <= media_in_data;
+    in_valid_q <= media_in_valid;
+    in_last_q <= media_in_last;
+    in_slot_q <= port_slot_q;
+  end
+
+  // Skid buffer
+  // A beat moves on from the input register once the skid buffer is free. Ready is high in every second cycle at
+  // most, and only when at most one beat will be held at the end of this cycle, so the input register is always
+  // free again when the next beat arrives. The last bit of a beat is seen only in the cycle after the beat was
   // taken, and the beat that follows a last one belongs to a page whose descriptor is not yet accepted.
+  logic skid_clk;
+  logic [255:0] head_data;
+  logic head_last;
+  logic head_slot;
+  logic head_valid;
+
+  assign in_beat = beat_in | in_hold_q;
+  assign move = in_beat & (!skid_full_q | pop);
+  assign in_hold_d = in_beat & !move;
+  assign skid_full_d = move | (skid_full_q & !pop);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
       took_q <= 1'b0;
       receiving_q <= 1'b0;
       port_slot_q <= 1'b0;
+      in_hold_q <= 1'b0;
+      skid_full_q <= 1'b0;
     end else begin
-      ready_q <= receiving_d & !ready_q & (skid_count_d <= 2'd1);
+      ready_q <= receiving_d & !ready_q & !(in_hold_d & skid_full_d);
       took_q <= media_in_ready;
       receiving_q <= receiving_d;
+      in_hold_q <= in_hold_d;
+      skid_full_q <= skid_full_d;
       if (start) begin
         port_slot_q <= start_slot;
       end
     end
   end
 
-  // Skid buffer
-  logic skid_write_q;
-  logic skid_read_q;
-  logic [1:0] skid_last_q;
-  logic [1:0] skid_slot_q;
-  logic [1:0][255:0] skid_data;
-  logic head_valid;
-  logic [255:0] head_data;
-  logic head_last;
-  logic head_slot;
+  pce_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(move),
+    .test_enable(test_enable),
+    .gated_clk(skid_clk)
+  );
 
-  for (genvar e = 0; e < 2; e++) begin : g_skid
-    logic load;
-    logic gated_clk;
-    logic [255:0] data_q;
-
-    assign load = (beat_in & (skid_write_q == 1'(e))) | !reset_n;
-
-    pce_clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(load),
-      .test_enable(test_enable),
-      .gated_clk(gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      if (!reset_n) begin
-        data_q <= '0;
-      end else begin
-        data_q <= in_data_q;
-      end
-    end
-
-    assign skid_data[e] = data_q;
+  // No reset: the beat counts only through skid_full_q
+  always_ff @(posedge skid_clk) begin
+    head_data <= in_data_q;
+    head_last <= in_last_q;
+    head_slot <= in_slot_q;
   end
 
-  assign skid_count_d = skid_count_q + {1'b0, beat_in} - {1'b0, pop};
-  assign head_valid = skid_count_q != 2'd0;
-  assign head_data = skid_data[skid_read_q];
-  assign head_last = skid_last_q[skid_read_q];
-  assign head_slot = skid_slot_q[skid_read_q];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      skid_write_q <= 1'b0;
-      skid_read_q <= 1'b0;
-      skid_count_q <= 2'd0;
-      skid_last_q <= 2'b00;
-      skid_slot_q <= 2'b00;
-    end else begin
-      skid_count_q <= skid_count_d;
-      if (beat_in) begin
-        skid_write_q <= !skid_write_q;
-        skid_last_q[skid_write_q] <= in_last_q;
-        skid_slot_q[skid_write_q] <= port_slot_q;
-      end
-      if (pop) begin
-        skid_read_q <= !skid_read_q;
-      end
-    end
-  end
+  assign head_valid = skid_full_q;
 
   // Page state
   parse_state_t state_q;
@@ -158,20 +145,21 @@ module pce_media_rx
   logic [4:0] dict_row_q;
   logic [1:0][6:0] dict_count_q;
 
-  // Line emitter state
+  // Line state
   logic lines_q;
   logic zero_q;
   logic [5:0] line_index_q;
   logic [LANE_BITS-1:0] lane_q;
-  logic [255:0] code_q;
+  logic [6:0] piece_index_q;
+  logic [3:0] code_q;
   logic [4:0] need_q;
-  logic have_line_q;
-  logic [4:0] pointer_q;
-  logic [4:0] avail_q;
-  logic [1:0] window_write_q;
+  logic [3:0] gathered_code_q;
+  logic [2:0] head_pointer_q;
+  logic [4:0] fill_q;
+  logic gathered_q;
 
   // Output line
-  rx_line_t line_q;
+  rx_line_t line_n_q;
   logic [LANES-1:0] line_valid_q;
   logic out_last_q;
   logic out_bad_q;
@@ -192,32 +180,43 @@ module pce_media_rx
   assign dict_row_end = dict_row_q == dict_last_row;
   assign dict_beat_end = (dict_row_q[1:0] == 2'd3) | dict_row_end;
 
-  // Line emitter
-  // The granule count of the current line and whether the window holds it are registered, because the second one
-  // selects all 512 data bits of the output line.
-  logic [3:0] code;
-  logic [4:0] need_d;
-  logic [4:0] avail_d;
+  // Gathering
+  // In each cycle the line takes the granules of the head beat from head_pointer_q on, up to the end of the beat or
+  // of the line. A gathered line waits in the line register for the output register, and the next line starts in
+  // the cycle in which it moves on.
+  logic [4:0] beat_end;
+  logic piece;
+  logic piece_ends_line;
+  logic piece_ends_beat;
+  logic [15:0] piece_span;
+  logic [15:0] piece_granules;
+  logic encoded;
   logic transfer;
   logic out_free;
   logic emit;
   logic emit_zero;
   logic early;
   logic last_line;
-  logic window_load;
 
   function automatic logic [4:0] line_need(input logic [3:0] line_code);
     line_need = (line_code == CODE_RAW) ? 5'd16 : {1'b0, line_code} + 5'd1;
   endfunction
 
-  assign code = code_q[3:0];
+  assign beat_end = fill_q + 5'd8 - {2'd0, head_pointer_q};
+  assign piece = (state_q == PARSE_LINES) & lines_q & !zero_q & !piece_index_q[6] & (!gathered_q | emit)
+               & !page_ended_q & head_valid;
+  assign piece_ends_line = need_q <= beat_end;
+  assign piece_ends_beat = (need_q >= beat_end) | (piece_index_q[5:0] == 6'd63);
+  assign piece_span = (16'hFFFF << fill_q) & ~(16'hFFFF << need_q) & ~(16'hFFFF << beat_end);
+  assign encoded = !need_q[4];
+  assign piece_granules = encoded ? {piece_span[0], piece_span[15:1]} : piece_span;
+
   assign transfer = |(line_valid_q & line_ready);
   assign out_free = !(|line_valid_q) | transfer;
-  assign emit = lines_q & out_free & (zero_q | have_line_q | page_ended_q);
-  assign emit_zero = zero_q | !have_line_q;
-  assign early = !zero_q & !have_line_q;
+  assign emit = lines_q & out_free & (zero_q | gathered_q | page_ended_q);
+  assign emit_zero = !gathered_q;
+  assign early = !zero_q & !gathered_q;
   assign last_line = line_index_q == 6'd63;
-  assign window_load = (state_q == PARSE_LINES) & lines_q & !zero_q & !have_line_q & !page_ended_q & head_valid;
 
   // Parser
   logic header_take;
@@ -281,7 +280,8 @@ module pce_media_rx
         end
       end
       PARSE_LINES: begin
-        pop = window_load;
+        // The beat that ends line 63 goes even if granules follow, which are padding or belong to a late end
+        pop = piece & piece_ends_beat;
         if (emit & last_line) begin
           state_d = page_ended_q ? PARSE_HEADER : PARSE_DRAIN;
         end
@@ -328,181 +328,143 @@ module pce_media_rx
     end
   end
 
-  // Code table, shifted by one line at every emitted line
-  logic code_load;
+  // Code table, read at every gathered line for the next one
+  // No reset: it counts only from the line-size beat on, which also gives line 0's code directly.
   logic code_clk;
-
-  assign code_load = sizes_load | emit | !reset_n;
+  logic [63:0][3:0] code_table_q;
+  logic [5:0] next_index;
 
   pce_clock_gate u_code_gate (
     .clk(clk),
-    .enable(code_load),
+    .enable(sizes_load),
     .test_enable(test_enable),
     .gated_clk(code_clk)
   );
 
   always_ff @(posedge code_clk) begin
-    if (!reset_n) begin
-      code_q <= '0;
-    end else if (sizes_load) begin
-      code_q <= head_data;
-    end else begin
-      code_q <= {4'd0, code_q[255:4]};
-    end
+    code_table_q <= head_data;
   end
 
-  // Window of four beats
-  logic [31:0][31:0] granule;
+  assign next_index = piece_index_q[5:0] + 6'd1;
 
-  for (genvar b = 0; b < 4; b++) begin : g_window
-    logic load;
-    logic gated_clk;
-    logic [255:0] data_q;
-
-    assign load = (window_load & (window_write_q == 2'(b))) | !reset_n;
-
-    pce_clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(load),
-      .test_enable(test_enable),
-      .gated_clk(gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      if (!reset_n) begin
-        data_q <= '0;
-      end else begin
-        data_q <= head_data;
-      end
-    end
-
-    assign granule[8 * b +: 8] = data_q;
-  end
-
-  // Window pointers
-  always_comb begin
-    if (start_lines) begin
-      avail_d = 5'd0;
-    end else if (window_load) begin
-      avail_d = avail_q + 5'd8;
-    end else if (emit & !emit_zero) begin
-      avail_d = avail_q - need_q;
-    end else begin
-      avail_d = avail_q;
-    end
-    if (sizes_load) begin
-      need_d = line_need(head_data[3:0]);
-    end else if (emit) begin
-      need_d = line_need(code_q[7:4]);
-    end else begin
-      need_d = need_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      need_q <= 5'd1;
-      have_line_q <= 1'b0;
-      avail_q <= 5'd0;
-    end else begin
-      need_q <= need_d;
-      have_line_q <= avail_d >= need_d;
-      avail_q <= avail_d;
-    end
-  end
-
+  // Line emitter
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lines_q <= 1'b0;
       zero_q <= 1'b0;
       line_index_q <= 6'd0;
       lane_q <= '0;
-      pointer_q <= 5'd0;
-      window_write_q <= 2'd0;
-    end else if (start_lines) begin
-      lines_q <= 1'b1;
-      zero_q <= start_zero;
-      line_index_q <= 6'd0;
-      lane_q <= '0;
-      pointer_q <= 5'd0;
-      window_write_q <= 2'd0;
+      piece_index_q <= 7'd0;
+      code_q <= 4'd0;
+      need_q <= 5'd1;
+      gathered_code_q <= 4'd0;
+      head_pointer_q <= 3'd0;
+      fill_q <= 5'd0;
+      gathered_q <= 1'b0;
     end else begin
-      if (window_load) begin
-        window_write_q <= window_write_q + 2'd1;
+      if (sizes_load) begin
+        code_q <= head_data[3:0];
+        need_q <= line_need(head_data[3:0]);
+      end else if (piece & piece_ends_line) begin
+        code_q <= code_table_q[next_index];
+        need_q <= line_need(code_table_q[next_index]);
       end
-      if (emit) begin
-        line_index_q <= line_index_q + 6'd1;
-        lane_q <= (lane_q == LANE_BITS'(LANES - 1)) ? '0 : lane_q + 1'b1;
-        if (last_line) begin
-          lines_q <= 1'b0;
+
+      if (start_lines) begin
+        lines_q <= 1'b1;
+        zero_q <= start_zero;
+        line_index_q <= 6'd0;
+        lane_q <= '0;
+        piece_index_q <= 7'd0;
+        head_pointer_q <= 3'd0;
+        fill_q <= 5'd0;
+        gathered_q <= 1'b0;
+      end else begin
+        if (piece) begin
+          head_pointer_q <= piece_ends_beat ? 3'd0 : (head_pointer_q + need_q[2:0] - fill_q[2:0]);
+          fill_q <= piece_ends_line ? 5'd0 : beat_end;
         end
-        if (early) begin
-          zero_q <= 1'b1;
+        if (piece & piece_ends_line) begin
+          piece_index_q <= piece_index_q + 7'd1;
+          gathered_code_q <= code_q;
+          gathered_q <= 1'b1;
+        end else if (emit) begin
+          gathered_q <= 1'b0;
         end
-        if (!emit_zero) begin
-          pointer_q <= pointer_q + need_q;
+        if (emit) begin
+          line_index_q <= line_index_q + 6'd1;
+          lane_q <= (lane_q == LANE_BITS'(LANES - 1)) ? '0 : lane_q + 1'b1;
+          if (last_line) begin
+            lines_q <= 1'b0;
+          end
+          if (early) begin
+            zero_q <= 1'b1;
+          end
         end
       end
     end
   end
 
-  // Granule rotator
-  // The line starts at granule pointer_q of the circular window. The stages shift by 16, 8, 4, 2 and 1 granules and
-  // keep only the granules that later stages can still reach.
-  logic [30:0][31:0] rotate_16;
-  logic [22:0][31:0] rotate_8;
-  logic [18:0][31:0] rotate_4;
-  logic [16:0][31:0] rotate_2;
-  logic [15:0][31:0] rotate_1;
-  logic [511:0] emit_data;
+  // Line register
+  // A raw line holds its granule g at granule g. An encoded line holds it at granule (g - 1) mod 16, which puts the
+  // tags at the top and lets a lane take the payload from bit 0. The head beat is rotated so that its granule
+  // head_pointer_q lands there for g = fill_q. Granules past the line's length keep older data. A lane reads no bit
+  // above its tags' payload, so they matter only in a malformed line, whose words are never sent.
+  logic [7:0][31:0] head_granules;
+  logic [2:0] rotation;
+  logic [7:0][31:0] rotate_one;
+  logic [7:0][31:0] rotate_two;
+  logic [7:0][31:0] rotate_four;
+  logic [15:0][31:0] gather_q;
 
-  always_comb begin
-    for (int g = 0; g < 31; g++) begin
-      rotate_16[g] = pointer_q[4] ? granule[(g + 16) % 32] : granule[g];
-    end
-    for (int g = 0; g < 23; g++) begin
-      rotate_8[g] = pointer_q[3] ? rotate_16[g + 8] : rotate_16[g];
-    end
-    for (int g = 0; g < 19; g++) begin
-      rotate_4[g] = pointer_q[2] ? rotate_8[g + 4] : rotate_8[g];
-    end
-    for (int g = 0; g < 17; g++) begin
-      rotate_2[g] = pointer_q[1] ? rotate_4[g + 2] : rotate_4[g];
-    end
-    for (int g = 0; g < 16; g++) begin
-      rotate_1[g] = pointer_q[0] ? rotate_2[g + 1] : rotate_2[g];
-    end
+  assign head_granules = head_data;
+  assign rotation = fill_q[2:0] - head_pointer_q - {2'd0, encoded};
+
+  for (genvar g = 0; g < 8; g++) begin : g_rotate
+    assign rotate_one[g] = rotation[0] ? head_granules[(g + 7) % 8] : head_granules[g];
+    assign rotate_two[g] = rotation[1] ? rotate_one[(g + 6) % 8] : rotate_one[g];
+    assign rotate_four[g] = rotation[2] ? rotate_two[(g + 4) % 8] : rotate_two[g];
   end
 
-  // Granules past the line's length are passed on. A lane reads no bit above its tags' payload, so they matter only
-  // in a malformed line, whose words are never sent.
-  assign emit_data = emit_zero ? 512'd0 : rotate_1;
+  for (genvar g = 0; g < 16; g++) begin : g_gather
+    logic granule_clk;
+    logic [31:0] granule_q;
+
+    pce_clock_gate u_gate (
+      .clk(clk),
+      .enable(piece & piece_granules[g]),
+      .test_enable(test_enable),
+      .gated_clk(granule_clk)
+    );
+
+    // No reset: the line counts only through gathered_q
+    always_ff @(posedge granule_clk) begin
+      granule_q <= rotate_four[g % 8];
+    end
+
+    assign gather_q[g] = granule_q;
+  end
 
   // Output line register
-  logic line_load;
+  // No reset: it counts only through line_valid_q. A zero line has code 0 and data 0. The register is stored
+  // inverted, because the kit's flops have only an inverted output, which then drives the line bus with no inverter.
   logic line_clk;
-
-  assign line_load = emit | !reset_n;
 
   pce_clock_gate u_line_gate (
     .clk(clk),
-    .enable(line_load),
+    .enable(emit),
     .test_enable(test_enable),
     .gated_clk(line_clk)
   );
 
   always_ff @(posedge line_clk) begin
-    if (!reset_n) begin
-      line_q <= '0;
-    end else begin
-      line_q.slot <= page_slot_q;
-      line_q.index <= line_index_q;
-      line_q.code <= emit_zero ? 4'd0 : code;
-      line_q.data <= emit_data;
-    end
+    line_n_q.slot <= !page_slot_q;
+    line_n_q.index <= ~line_index_q;
+    line_n_q.code <= emit_zero ? 4'hF : ~gathered_code_q;
+    line_n_q.data <= emit_zero ? {512{1'b1}} : ~gather_q;
   end
 
-  assign line = line_q;
+  assign line = ~line_n_q;
   assign line_valid = line_valid_q;
 
   // Hand-out and page done
@@ -529,7 +491,7 @@ module pce_media_rx
       done_q <= transfer & out_last_q;
       if (transfer & out_last_q) begin
         done_malformed_q <= out_bad_q;
-        done_slot_q <= line_q.slot;
+        done_slot_q <= line.slot;
       end
     end
   end
@@ -542,24 +504,18 @@ module pce_media_rx
   logic dict_valid_q;
   logic [5:0] dict_write_row_q;
   logic [63:0] dict_data_q;
-  logic dict_data_load;
   logic dict_clk;
-
-  assign dict_data_load = dict_load | !reset_n;
 
   pce_clock_gate u_dict_gate (
     .clk(clk),
-    .enable(dict_data_load),
+    .enable(dict_load),
     .test_enable(test_enable),
     .gated_clk(dict_clk)
   );
 
+  // No reset: the row counts only through dict_valid_q
   always_ff @(posedge dict_clk) begin
-    if (!reset_n) begin
-      dict_data_q <= 64'd0;
-    end else begin
-      dict_data_q <= head_data[64 * dict_row_q[1:0] +: 64];
-    end
+    dict_data_q <= head_data[64 * dict_row_q[1:0] +: 64];
   end
 
   always_ff @(posedge clk) begin
@@ -581,9 +537,9 @@ module pce_media_rx
   // Checks
   a_start_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     start |-> !receiving_q);
-  a_skid_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    beat_in |-> (skid_count_q != 2'd2) | pop);
-  a_window_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    window_load |-> avail_q <= 5'd15);
+  a_input_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    media_in_ready |-> !in_hold_d);
+  a_gather_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    piece |-> (fill_q < need_q) & (need_q <= 5'd16));
 
 endmodule

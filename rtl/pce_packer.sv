@@ -1,9 +1,9 @@
 // Output page packer
-// A started page first sums its 64 line sizes for the length and size class of the header, while the lines are
-// already read through the lane ports, one burst per port at a time. The header, the line-size beat and the
-// dictionary beats go out first. Each line is then shifted to its granule offset in the stream and merged into a
-// three-beat granule window, whose lowest beat is sent once it is full or the page has ended. A page whose skip
-// input is set at start, or rises before its header is sent, sends nothing.
+// A started page sums its 64 line sizes for the header while its dictionary rows and first lines are already read.
+// Lines are read in order into three line buffers, each through the lane port of its line, and are stored rotated
+// by their granule offset in the page, so that dictionary rows and then line halves enter a two-beat granule window
+// at its fill without a shifter. After the header and the line-size beat, the window's lowest beat is sent whenever
+// it is full or its part of the page has ended, and a page aborted before its header is sent sends nothing.
 module pce_packer
   import pce_pkg::*;
 (
@@ -41,20 +41,21 @@ module pce_packer
   input  logic tx_last_taken
 );
 
-  localparam int OFFSET_COPIES = 4;
+  // Three lines in flight keep a page near 5 cycles a line, since a burst takes about 14 cycles from request to
+  // its last word. No two of them share a lane port, because every build has at least three lanes.
+  localparam int BUFFERS = 3;
 
-  localparam logic [1:0] PORT_IDLE = 2'd0;
-  localparam logic [1:0] PORT_REQUEST = 2'd1;
-  localparam logic [1:0] PORT_FILL = 2'd2;
-  localparam logic [1:0] PORT_FULL = 2'd3;
+  localparam logic [1:0] BUFFER_IDLE = 2'd0;
+  localparam logic [1:0] BUFFER_REQUEST = 2'd1;
+  localparam logic [1:0] BUFFER_FILL = 2'd2;
+  localparam logic [1:0] BUFFER_FULL = 2'd3;
 
   // Granule count of all lines starts at 64 + 7, so that its bits [10:3] give ceil(G / 8)
   localparam logic [10:0] TOTAL_START = 11'd71;
 
   logic phase_header_q;
   logic phase_sizes_q;
-  logic phase_dict_q;
-  logic phase_lines_q;
+  logic phase_body_q;
   logic phase_skip_q;
   logic page_slot_q;
   logic [28:0] page_addr_q;
@@ -95,67 +96,66 @@ module pce_packer
   logic [6:0] group_sum;
   logic [255:0] header_beat;
 
+  logic dict_part_q;
   logic [5:0] dict_rows_q;
   logic [5:0] dict_row_q;
   logic dict_more_q;
-  logic dict_busy_q;
-  logic dict_full_q;
-  logic dict_last_q;
   logic dict_arrive_q;
-  logic [4:0] dict_arrive_row_q;
-  logic dict_reading;
+  logic dict_arrive_last_q;
+  logic dict_arrive_single_q;
+  logic dict_appended_q;
   logic dict_take;
-  logic dict_send;
-  logic dict_final_row;
-  logic [63:0] dict_word;
-  logic [255:0] dict_beat;
+  logic dict_room;
+  logic dict_append;
+  logic dict_switch;
 
-  logic [LANES-1:0] port_idle;
-  logic [LANES-1:0] port_full;
-  logic [LANES-1:0] port_take;
-  logic [LANES-1:0][4:0] port_granules;
-  logic [LANES-1:0][511:0] port_line;
+  logic reading_q;
+  logic [6:0] claim_line_q;
+  logic [BUFFERS-1:0] claim_buffer_q;
+  logic [LANES-1:0] claim_port_q;
+  logic [2:0] claim_offset_q;
+  logic claim;
+  logic [4:0] claim_granules;
+  logic [BUFFERS-1:0] buffer_free;
+  logic [BUFFERS-1:0] buffer_request;
+  logic [BUFFERS-1:0][5:0] buffer_index;
+  logic [BUFFERS-1:0][LANES-1:0] buffer_port;
+  logic [BUFFERS-1:0] buffer_idle;
+  logic [BUFFERS-1:0] buffer_full;
+  logic [BUFFERS-1:0][4:0] buffer_granules;
+  logic [BUFFERS-1:0][2:0] buffer_offset;
+  logic [BUFFERS-1:0][1:0][7:0][31:0] buffer_line;
+  logic [BUFFERS-1:0] buffer_done;
 
   logic taking_q;
   logic [5:0] take_line_q;
-  logic [LANES-1:0] take_port_q;
-  logic [2:0] offset_sum_q;
-  logic [2:0] offset_next;
-  logic [OFFSET_COPIES-1:0][2:0] offset_q;
-  logic take_ready;
-  logic [511:0] take_data;
+  logic [BUFFERS-1:0] take_buffer_q;
+  logic take_half_q;
   logic [4:0] take_granules;
-  logic take_load;
-  logic [767:0] shift_none;
-  logic [767:0] shift_one;
-  logic [767:0] shift_two;
-  logic [767:0] shift_four;
-  logic [767:0] moved_one;
-  logic [767:0] moved_two;
-  logic [767:0] moved_four;
+  logic [3:0] take_count;
+  logic take_last_half;
+  logic line_append;
+  logic [7:0][31:0] line_half;
+  logic [2:0] take_offset;
 
-  logic stage_valid_q;
-  logic stage_last_q;
-  logic [4:0] stage_granules_q;
-  logic [767:0] stage_q;
-  logic stage_clk;
-
-  logic [767:0] window_q;
   logic [4:0] fill_q;
   logic lines_done_q;
   logic window_ready;
   logic window_last;
   logic emit;
+  logic room;
   logic append;
-  logic window_load;
+  logic [3:0] append_count;
   logic [4:0] fill_after;
-  logic [767:0] window_kept;
-  logic [767:0] window_next;
-  logic window_clk;
+  logic [7:0][31:0] window_low_q;
+  logic [7:0][31:0] window_high_q;
+  logic [7:0] above_fill;
+  logic [7:0] granule_sent;
+  logic high_clk;
 
   // Control
 
-  assign idle = !(phase_header_q || phase_sizes_q || phase_dict_q || phase_lines_q || phase_skip_q);
+  assign idle = !(phase_header_q || phase_sizes_q || phase_body_q || phase_skip_q);
   assign page_start = start && idle && !skip;
   assign header_send = header_valid && tx_space;
   assign sizes_send = phase_sizes_q && tx_space;
@@ -166,7 +166,7 @@ module pce_packer
   // dictionary reads in flight drain before the page finishes.
   assign header_valid = phase_header_q && header_ready_q && !skip_q && !pending_last_q;
   assign cancel = phase_header_q && skip_q;
-  assign drained = (&port_idle) && !dict_arrive_q;
+  assign drained = (&buffer_idle) && !dict_arrive_q;
   assign skip_done = phase_skip_q && drained && !pending_last_q;
 
   always_ff @(posedge clk) begin
@@ -198,8 +198,7 @@ module pce_packer
     if (!reset_n) begin
       phase_header_q <= 1'b0;
       phase_sizes_q <= 1'b0;
-      phase_dict_q <= 1'b0;
-      phase_lines_q <= 1'b0;
+      phase_body_q <= 1'b0;
       phase_skip_q <= 1'b0;
     end else begin
       if (page_start) begin
@@ -214,16 +213,10 @@ module pce_packer
         phase_sizes_q <= 1'b0;
       end
 
-      if (sizes_send && (dict_words_q != 7'd0)) begin
-        phase_dict_q <= 1'b1;
-      end else if (dict_send && dict_last_q) begin
-        phase_dict_q <= 1'b0;
-      end
-
-      if ((sizes_send && (dict_words_q == 7'd0)) || (dict_send && dict_last_q)) begin
-        phase_lines_q <= 1'b1;
+      if (sizes_send) begin
+        phase_body_q <= 1'b1;
       end else if (last_send) begin
-        phase_lines_q <= 1'b0;
+        phase_body_q <= 1'b0;
       end
 
       if ((start && idle && skip) || cancel) begin
@@ -273,38 +266,37 @@ module pce_packer
   assign result_dict_count = result_dict_count_q;
   assign result_headroom_short = result_short_q;
 
-  // Line-size table, one clock gate for each slot and lane
+  // Line-size table
+  // Each 4-bit entry has its own clock gate, so that its flops take the code with no multiplexer. Reset opens every
+  // gate and zeroes the shared code.
 
-  for (genvar s = 0; s < 2; s++) begin : g_table_slot
-    for (genvar k = 0; k < LANES; k++) begin : g_table_lane
-      localparam int COUNT = (64 - k + LANES - 1) / LANES;
+  for (genvar k = 0; k < LANES; k++) begin : g_table_lane
+    localparam int COUNT = (64 - k + LANES - 1) / LANES;
+    logic [3:0] code;
+
+    assign code = reset_n ? line_size[k].code : 4'd0;
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot
       logic write;
-      logic group_clk;
-      logic [COUNT-1:0][3:0] code_q;
 
       assign write = line_size[k].valid && (line_size[k].slot == 1'(s));
 
-      pce_clock_gate u_gate (
-        .clk(clk),
-        .enable(write || !reset_n),
-        .test_enable(test_enable),
-        .gated_clk(group_clk)
-      );
-
-      always_ff @(posedge group_clk) begin
-        if (!reset_n) begin
-          code_q <= '0;
-        end else begin
-          for (int m = 0; m < COUNT; m++) begin
-            if (write && (line_size[k].index == 6'(k + LANES * m))) begin
-              code_q[m] <= line_size[k].code;
-            end
-          end
-        end
-      end
-
       for (genvar m = 0; m < COUNT; m++) begin : g_entry
-        assign table_codes[s][k + LANES * m] = code_q[m];
+        logic entry_clk;
+        logic [3:0] code_q;
+
+        pce_clock_gate u_gate (
+          .clk(clk),
+          .enable((write && (line_size[k].index == 6'(k + LANES * m))) || !reset_n),
+          .test_enable(test_enable),
+          .gated_clk(entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          code_q <= code;
+        end
+
+        assign table_codes[s][k + LANES * m] = code_q;
       end
     end
   end
@@ -379,290 +371,265 @@ module pce_packer
     header_beat[79:72] = beats_q;
   end
 
-  // Dictionary beats, four rows of the new dictionary each
+  // Dictionary rows, two words each, straight into the window
+  // A row is read only if the window can take it when it arrives without sending a beat first. Once every row is
+  // in, the window sends its last dictionary beat, so that line 0 starts a beat.
 
-  assign dict_reading = phase_header_q || phase_sizes_q || phase_dict_q;
-  assign dict_send = phase_dict_q && dict_full_q && tx_space;
-  assign dict_rd_req = dict_reading && dict_more_q && ((dict_row_q[1:0] != 2'd0) || !dict_busy_q || dict_send);
+  assign dict_room = dict_arrive_q ? (fill_q < 5'd6) : (fill_q < 5'd8);
+  assign dict_rd_req = dict_more_q && !phase_skip_q && dict_room;
   assign dict_rd_row = {page_slot_q, dict_row_q[4:0]};
   assign dict_take = dict_rd_req && dict_rd_ack;
-  assign dict_final_row = ({1'b0, dict_arrive_row_q} == (dict_rows_q - 6'd1));
+  assign dict_append = dict_arrive_q && !phase_skip_q;
+  assign dict_switch = dict_part_q && dict_appended_q && ((fill_q == 5'd0) || (emit && (fill_q <= 5'd8)));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      dict_part_q <= 1'b0;
       dict_rows_q <= '0;
       dict_row_q <= '0;
       dict_more_q <= 1'b0;
-      dict_busy_q <= 1'b0;
-      dict_full_q <= 1'b0;
-      dict_last_q <= 1'b0;
       dict_arrive_q <= 1'b0;
-      dict_arrive_row_q <= '0;
+      dict_arrive_last_q <= 1'b0;
+      dict_arrive_single_q <= 1'b0;
+      dict_appended_q <= 1'b0;
     end else if (page_start) begin
+      dict_part_q <= (dict_count[slot] != 7'd0);
       dict_rows_q <= 6'((dict_count[slot] + 7'd1) >> 1);
       dict_row_q <= '0;
       dict_more_q <= (dict_count[slot] != 7'd0);
-      dict_busy_q <= 1'b0;
-      dict_full_q <= 1'b0;
-      dict_last_q <= 1'b0;
       dict_arrive_q <= 1'b0;
+      dict_appended_q <= 1'b0;
     end else begin
       dict_arrive_q <= dict_take;
       if (dict_take) begin
         dict_row_q <= dict_row_q + 6'd1;
         dict_more_q <= ((dict_row_q + 6'd1) != dict_rows_q);
-        dict_arrive_row_q <= dict_row_q[4:0];
+        dict_arrive_last_q <= ((dict_row_q + 6'd1) == dict_rows_q);
+        dict_arrive_single_q <= ((dict_row_q + 6'd1) == dict_rows_q) && dict_words_q[0];
       end
 
-      if (dict_take && (dict_row_q[1:0] == 2'd0)) begin
-        dict_busy_q <= 1'b1;
-      end else if (dict_send) begin
-        dict_busy_q <= 1'b0;
+      if (cancel) begin
+        dict_more_q <= 1'b0;
       end
 
-      if (dict_arrive_q && ((dict_arrive_row_q[1:0] == 2'd3) || dict_final_row)) begin
-        dict_full_q <= 1'b1;
-        dict_last_q <= dict_final_row;
-      end else if (dict_send) begin
-        dict_full_q <= 1'b0;
+      if (dict_append && dict_arrive_last_q) begin
+        dict_appended_q <= 1'b1;
+      end
+
+      if (dict_switch) begin
+        dict_part_q <= 1'b0;
       end
     end
   end
 
-  // Word 2r + 1 of row r is past the dictionary when D is odd
-  assign dict_word[31:0] = dict_rd_data[31:0];
-  assign dict_word[63:32] = ({1'b0, dict_arrive_row_q, 1'b1} < dict_words_q) ? dict_rd_data[63:32] : 32'd0;
+  // Line buffers
+  // Line i goes to buffer i mod 3 through lane port i mod LANES. A buffer asks for its next line in the cycle in
+  // which its last half enters the window. Each half is stored rotated by the line's granule offset within a beat,
+  // which the claims sum in line order, so that it enters the window without a shifter: granule g of the line lies
+  // in half g / 8 at granule (g + offset) mod 8.
 
-  for (genvar q = 0; q < 4; q++) begin : g_dict_word
-    logic load;
-    logic word_clk;
-    logic [63:0] word_q;
+  assign claim = reading_q && !claim_line_q[6] && (|(claim_buffer_q & buffer_free));
+  assign claim_granules = 5'(sizes_beat[4 * claim_line_q[5:0] +: 4]) + 5'd1;
 
-    assign load = dict_arrive_q && ((dict_arrive_row_q[1:0] == 2'(q)) || (dict_arrive_row_q[1:0] == 2'd0));
-
-    pce_clock_gate u_gate (
-      .clk(clk),
-      .enable(load),
-      .test_enable(test_enable),
-      .gated_clk(word_clk)
-    );
-
-    // No reset: the first row of a beat clears the other three, and the beat counts only through dict_full_q
-    always_ff @(posedge word_clk) begin
-      word_q <= (dict_arrive_row_q[1:0] == 2'(q)) ? dict_word : 64'd0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reading_q <= 1'b0;
+      claim_line_q <= '0;
+      claim_buffer_q <= '0;
+      claim_port_q <= '0;
+      claim_offset_q <= '0;
+    end else if (page_start) begin
+      reading_q <= 1'b1;
+      claim_line_q <= '0;
+      claim_buffer_q <= BUFFERS'(1);
+      claim_port_q <= LANES'(1);
+      claim_offset_q <= '0;
+    end else if (cancel) begin
+      reading_q <= 1'b0;
+    end else if (claim) begin
+      claim_line_q <= claim_line_q + 7'd1;
+      claim_buffer_q <= {claim_buffer_q[BUFFERS-2:0], claim_buffer_q[BUFFERS-1]};
+      claim_port_q <= {claim_port_q[LANES-2:0], claim_port_q[LANES-1]};
+      claim_offset_q <= claim_offset_q + claim_granules[2:0];
     end
-
-    assign dict_beat[64 * q +: 64] = word_q;
   end
 
-  // Line bursts, one line buffer for each lane port
-
-  for (genvar k = 0; k < LANES; k++) begin : g_port
-    localparam int COUNT = (64 - k + LANES - 1) / LANES;
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     logic [1:0] state_q;
-    logic [4:0] number_q;
     logic [5:0] line_q;
-    logic [2:0] words_q;
-    logic [1:0][3:0] slot_code_q;
+    logic [LANES-1:0] port_q;
     logic [4:0] granules_q;
-    logic [1:0][31:0][3:0] codes;
+    logic [2:0] offset_q;
+    logic [2:0] words_q;
+    logic granted;
+    logic word_valid;
+    logic [2:0] word_index;
+    logic [63:0] word_data;
+    logic [1:0][31:0] word_granules;
+    logic [2:0] first;
+    logic [7:0] placed;
 
-    for (genvar s = 0; s < 2; s++) begin : g_code_slot
-      for (genvar m = 0; m < 32; m++) begin : g_code
-        if (m < COUNT) begin : g_used
-          assign codes[s][m] = table_codes[s][k + LANES * m];
-        end else begin : g_unused
-          assign codes[s][m] = 4'd0;
+    always_comb begin
+      word_index = '0;
+      word_data = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (port_q[k]) begin
+          word_index = word_index | rd_word_index[k];
+          word_data = word_data | rd_word_data[k];
         end
       end
     end
+
+    assign granted = (state_q == BUFFER_REQUEST) && (|(port_q & rd_grant));
+    assign word_valid = (state_q == BUFFER_FILL) && (|(port_q & rd_word_valid));
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        state_q <= PORT_IDLE;
-        number_q <= '0;
+        state_q <= BUFFER_IDLE;
         line_q <= '0;
-        words_q <= '0;
-        slot_code_q <= '0;
+        port_q <= '0;
         granules_q <= '0;
+        offset_q <= '0;
+        words_q <= '0;
       end else begin
-        // Size of the port's current line, two cycles after number_q moves and before its first word
-        slot_code_q[0] <= codes[0][number_q];
-        slot_code_q[1] <= codes[1][number_q];
-        granules_q <= 5'(slot_code_q[page_slot_q]) + 5'd1;
-
-        if (page_start) begin
-          state_q <= PORT_REQUEST;
-          number_q <= '0;
-          line_q <= 6'(k);
-        end else begin
-          case (state_q)
-            PORT_REQUEST: begin
-              if (rd_grant[k]) begin
-                state_q <= PORT_FILL;
-                words_q <= '0;
-              end
-            end
-            PORT_FILL: begin
-              if (rd_word_valid[k]) begin
-                words_q <= words_q + 3'd1;
-                if (words_q == 3'd7) begin
-                  state_q <= PORT_FULL;
-                end
-              end
-            end
-            PORT_FULL: begin
-              if (port_take[k]) begin
-                number_q <= number_q + 5'd1;
-                line_q <= 6'(line_q + LANES);
-                state_q <= (number_q == 5'(COUNT - 1)) ? PORT_IDLE : PORT_REQUEST;
-              end else if (phase_skip_q) begin
-                state_q <= PORT_IDLE;
-              end
-            end
-            default: begin
-            end
-          endcase
+        if (claim && claim_buffer_q[b]) begin
+          state_q <= BUFFER_REQUEST;
+          line_q <= claim_line_q[5:0];
+          port_q <= claim_port_q;
+          granules_q <= claim_granules;
+          offset_q <= claim_offset_q;
+        end else if (buffer_done[b] || (phase_skip_q && (state_q == BUFFER_FULL))) begin
+          state_q <= BUFFER_IDLE;
+        end else if (granted) begin
+          state_q <= BUFFER_FILL;
+          words_q <= '0;
+        end else if (word_valid) begin
+          words_q <= words_q + 3'd1;
+          if (words_q == 3'd7) begin
+            state_q <= BUFFER_FULL;
+          end
         end
       end
     end
 
-    // Granules at or above the line's size are not part of the stream and are stored as 0
-    for (genvar j = 0; j < 8; j++) begin : g_word
-      logic load;
-      logic word_clk;
-      logic [63:0] word_q;
-      logic [63:0] word_masked;
+    // Word j holds granules 2j and 2j + 1. At an odd offset the low one lands on an odd granule, so the halves
+    // swap and every even granule of the buffer always takes bits [31:0].
+    assign word_granules[0] = offset_q[0] ? word_data[63:32] : word_data[31:0];
+    assign word_granules[1] = offset_q[0] ? word_data[31:0] : word_data[63:32];
+    assign first = {word_index[1:0], 1'b0} + offset_q;
+    assign placed = (8'd1 << first) | (8'd1 << (first + 3'd1));
 
-      assign load = rd_word_valid[k] && (rd_word_index[k] == 3'(j));
-      assign word_masked[31:0] = (5'(2 * j) < granules_q) ? rd_word_data[k][31:0] : 32'd0;
-      assign word_masked[63:32] = (5'(2 * j + 1) < granules_q) ? rd_word_data[k][63:32] : 32'd0;
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      for (genvar g = 0; g < 8; g++) begin : g_granule
+        logic load;
+        logic granule_clk;
+        logic [31:0] granule_q;
 
-      pce_clock_gate u_gate (
-        .clk(clk),
-        .enable(load),
-        .test_enable(test_enable),
-        .gated_clk(word_clk)
-      );
+        assign load = word_valid && (word_index[2] == 1'(h)) && placed[g];
 
-      // No reset: a line counts only once all 8 words have been written
-      always_ff @(posedge word_clk) begin
-        word_q <= word_masked;
+        pce_clock_gate u_gate (
+          .clk(clk),
+          .enable(load),
+          .test_enable(test_enable),
+          .gated_clk(granule_clk)
+        );
+
+        // No reset: a line counts only once all 8 words have been written
+        always_ff @(posedge granule_clk) begin
+          granule_q <= word_granules[g % 2];
+        end
+
+        assign buffer_line[b][h][g] = granule_q;
       end
-
-      assign port_line[k][64 * j +: 64] = word_q;
     end
 
-    assign rd_req[k] = (state_q == PORT_REQUEST);
-    assign rd_row[k] = {page_slot_q, line_q};
-    assign port_idle[k] = (state_q == PORT_IDLE);
-    assign port_full[k] = (state_q == PORT_FULL);
-    assign port_granules[k] = granules_q;
+    assign buffer_request[b] = (state_q == BUFFER_REQUEST);
+    assign buffer_index[b] = line_q;
+    assign buffer_port[b] = port_q;
+    assign buffer_idle[b] = (state_q == BUFFER_IDLE);
+    assign buffer_full[b] = (state_q == BUFFER_FULL);
+    assign buffer_free[b] = buffer_idle[b] || buffer_done[b];
+    assign buffer_granules[b] = granules_q;
+    assign buffer_offset[b] = offset_q;
+    assign buffer_done[b] = line_append && take_last_half && take_buffer_q[b];
 
-    assert property (@(posedge clk) disable iff (!reset_n) rd_grant[k] |-> (state_q == PORT_REQUEST));
-    assert property (@(posedge clk) disable iff (!reset_n) rd_word_valid[k] |-> (state_q == PORT_FILL));
+    assert property (@(posedge clk) disable iff (!reset_n) (|(port_q & rd_word_valid)) |-> (state_q == BUFFER_FILL));
   end
 
-  // Lines in order into the shift stage
+  for (genvar k = 0; k < LANES; k++) begin : g_port
+    logic [BUFFERS-1:0] asking;
+
+    always_comb begin
+      rd_row[k] = {page_slot_q, 6'd0};
+      for (int b = 0; b < BUFFERS; b++) begin
+        asking[b] = buffer_request[b] && buffer_port[b][k];
+        if (asking[b]) begin
+          rd_row[k][5:0] = rd_row[k][5:0] | buffer_index[b];
+        end
+      end
+    end
+
+    assign rd_req[k] = |asking;
+
+    assert property (@(posedge clk) disable iff (!reset_n) $onehot0(asking));
+  end
+
+  // Lines in order into the window, one half a cycle
 
   always_comb begin
-    take_data = '0;
     take_granules = '0;
-    for (int k = 0; k < LANES; k++) begin
-      if (take_port_q[k]) begin
-        take_data = take_data | port_line[k];
-        take_granules = take_granules | port_granules[k];
+    take_offset = '0;
+    line_half = '0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (take_buffer_q[b]) begin
+        take_granules = take_granules | buffer_granules[b];
+        take_offset = take_offset | buffer_offset[b];
+        line_half = line_half | buffer_line[b][take_half_q];
       end
     end
   end
 
-  assign offset_next = offset_sum_q + take_granules[2:0];
-  assign take_ready = |(take_port_q & port_full);
-  assign take_load = taking_q && take_ready && (!stage_valid_q || append);
-  assign port_take = take_port_q & {LANES{take_load}};
+  assign take_last_half = take_half_q || (take_granules <= 5'd8);
+  assign take_count = take_half_q ? 4'(take_granules - 5'd8) : (take_last_half ? take_granules[3:0] : 4'd8);
+  assign line_append = taking_q && !dict_part_q && (|(take_buffer_q & buffer_full)) && room;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       taking_q <= 1'b0;
       take_line_q <= '0;
-      take_port_q <= '0;
-      offset_sum_q <= '0;
-      offset_q <= '0;
+      take_buffer_q <= '0;
+      take_half_q <= 1'b0;
     end else if (page_start) begin
       taking_q <= 1'b1;
       take_line_q <= '0;
-      take_port_q <= LANES'(1);
-      offset_sum_q <= '0;
-      offset_q <= '0;
+      take_buffer_q <= BUFFERS'(1);
+      take_half_q <= 1'b0;
     end else if (cancel) begin
       taking_q <= 1'b0;
-    end else if (take_load) begin
-      taking_q <= (take_line_q != 6'd63);
-      take_line_q <= take_line_q + 6'd1;
-      take_port_q <= {take_port_q[LANES-2:0], take_port_q[LANES-1]};
-      offset_sum_q <= offset_next;
-      for (int c = 0; c < OFFSET_COPIES; c++) begin
-        offset_q[c] <= offset_next;
+    end else if (line_append) begin
+      take_half_q <= !take_last_half;
+      if (take_last_half) begin
+        taking_q <= (take_line_q != 6'd63);
+        take_line_q <= take_line_q + 6'd1;
+        take_buffer_q <= {take_buffer_q[BUFFERS-2:0], take_buffer_q[BUFFERS-1]};
       end
     end
   end
 
-  // Log shifter to the line's granule offset within its first beat. Each copy of the offset register drives
-  // the selects of one quarter of the bits, to cut its fanout, and offset_sum_q feeds only the adder.
-  assign shift_none = {256'd0, take_data};
-  assign moved_one = {shift_none[735:0], 32'd0};
-  assign moved_two = {shift_one[703:0], 64'd0};
-  assign moved_four = {shift_two[639:0], 128'd0};
+  // Granule window
+  // Granules at and above the fill are free and may hold anything, since every append overwrites them from its
+  // first granule on and a partly filled beat is sent with its free granules as 0. An append of up to 8 granules
+  // needs a fill below 8 after this cycle's beat, so the fill never exceeds 15. A line half then covers the low
+  // granules from the fill up and the high granules below it, and a dictionary row takes the pair at the fill.
 
-  for (genvar c = 0; c < OFFSET_COPIES; c++) begin : g_shift
-    localparam int LOW = c * 768 / OFFSET_COPIES;
-    localparam int WIDTH = 768 / OFFSET_COPIES;
-
-    assign shift_one[LOW +: WIDTH] = offset_q[c][0] ? moved_one[LOW +: WIDTH] : shift_none[LOW +: WIDTH];
-    assign shift_two[LOW +: WIDTH] = offset_q[c][1] ? moved_two[LOW +: WIDTH] : shift_one[LOW +: WIDTH];
-    assign shift_four[LOW +: WIDTH] = offset_q[c][2] ? moved_four[LOW +: WIDTH] : shift_two[LOW +: WIDTH];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage_valid_q <= 1'b0;
-      stage_last_q <= 1'b0;
-      stage_granules_q <= '0;
-    end else if (phase_skip_q) begin
-      stage_valid_q <= 1'b0;
-    end else if (take_load) begin
-      stage_valid_q <= 1'b1;
-      stage_last_q <= (take_line_q == 6'd63);
-      stage_granules_q <= take_granules;
-    end else if (append) begin
-      stage_valid_q <= 1'b0;
-    end
-  end
-
-  pce_clock_gate u_stage_gate (
-    .clk(clk),
-    .enable(take_load),
-    .test_enable(test_enable),
-    .gated_clk(stage_clk)
-  );
-
-  // No reset: the stage counts only through stage_valid_q
-  always_ff @(posedge stage_clk) begin
-    stage_q <= shift_four;
-  end
-
-  // Granule window, sent from its low end. A line joins only while fewer than 8 granules wait, so the window never
-  // holds more than 23.
-
-  assign window_ready = (fill_q >= 5'd8) || (lines_done_q && (fill_q != 5'd0));
+  assign window_ready = (fill_q >= 5'd8) || ((fill_q != 5'd0) && (lines_done_q || (dict_part_q && dict_appended_q)));
   assign window_last = lines_done_q && (fill_q <= 5'd8);
-  assign emit = phase_lines_q && window_ready && tx_space;
+  assign emit = phase_body_q && window_ready && tx_space;
+  assign room = (fill_q < 5'd8) || emit;
+  assign append = dict_append || line_append;
+  assign append_count = dict_append ? (dict_arrive_single_q ? 4'd1 : 4'd2) : take_count;
   assign fill_after = emit ? ((fill_q >= 5'd8) ? (fill_q - 5'd8) : 5'd0) : fill_q;
-  // Same as fill_after < 8, written so that tx_space passes few gates
-  assign append = stage_valid_q && ((fill_q < 5'd8) || (phase_lines_q && tx_space && (fill_q[4:3] == 2'b01)));
-  assign window_load = emit || append || phase_skip_q;
-  assign window_kept = emit ? {256'd0, window_q[767:256]} : window_q;
-  assign window_next = phase_skip_q ? 768'd0 : (window_kept | (append ? stage_q : 768'd0));
+  assign above_fill = 8'hFF << fill_q[2:0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -672,39 +639,65 @@ module pce_packer
       fill_q <= '0;
       lines_done_q <= 1'b0;
     end else begin
-      fill_q <= fill_after + (append ? stage_granules_q : 5'd0);
-      if (append && stage_last_q) begin
+      fill_q <= fill_after + (append ? 5'(append_count) : 5'd0);
+      if (line_append && take_last_half && (take_line_q == 6'd63)) begin
         lines_done_q <= 1'b1;
       end
     end
   end
 
-  pce_clock_gate u_window_gate (
+  // No reset: the window counts only through fill_q
+  for (genvar g = 0; g < 8; g++) begin : g_window
+    logic take_line;
+    logic take_dict;
+    logic low_clk;
+    logic [31:0] granule_q;
+
+    assign take_line = line_append && above_fill[g];
+    assign take_dict = dict_append && (fill_q[2:1] == 2'(g / 2));
+    assign granule_sent[g] = phase_body_q && ((fill_q >= 5'd8) || !above_fill[g]);
+
+    pce_clock_gate u_low_gate (
+      .clk(clk),
+      .enable(take_line || take_dict || emit),
+      .test_enable(test_enable),
+      .gated_clk(low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      if (take_line) begin
+        granule_q <= line_half[g];
+      end else if (take_dict) begin
+        granule_q <= dict_rd_data[32 * (g % 2) +: 32];
+      end else begin
+        granule_q <= window_high_q[g];
+      end
+    end
+
+    assign window_low_q[g] = granule_q;
+  end
+
+  pce_clock_gate u_high_gate (
     .clk(clk),
-    .enable(window_load || !reset_n),
+    .enable(line_append),
     .test_enable(test_enable),
-    .gated_clk(window_clk)
+    .gated_clk(high_clk)
   );
 
-  always_ff @(posedge window_clk) begin
-    if (!reset_n) begin
-      window_q <= '0;
-    end else begin
-      window_q <= window_next;
-    end
+  always_ff @(posedge high_clk) begin
+    window_high_q <= line_half;
   end
 
   // Beat to the media output stage
 
-  assign beat_valid = header_valid
-                    || phase_sizes_q
-                    || (phase_dict_q && dict_full_q)
-                    || (phase_lines_q && window_ready);
-  assign beat_last = phase_lines_q && window_ready && window_last;
-  assign beat_data = ({256{phase_header_q}} & header_beat)
-                   | ({256{phase_sizes_q}} & sizes_beat)
-                   | ({256{phase_dict_q}} & dict_beat)
-                   | ({256{phase_lines_q}} & window_q[255:0]);
+  assign beat_valid = header_valid || phase_sizes_q || (phase_body_q && window_ready);
+  assign beat_last = phase_body_q && window_ready && window_last;
+
+  for (genvar g = 0; g < 8; g++) begin : g_beat
+    assign beat_data[32 * g +: 32] = ({32{phase_header_q}} & header_beat[32 * g +: 32])
+                                   | ({32{phase_sizes_q}} & sizes_beat[32 * g +: 32])
+                                   | ({32{granule_sent[g]}} & window_low_q[g]);
+  end
 
   // Checks
 
@@ -712,10 +705,14 @@ module pce_packer
   assert property (@(posedge clk) disable iff (!reset_n) tx_last_taken |-> pending_last_q);
   assert property (@(posedge clk) disable iff (!reset_n) dict_rd_ack |-> dict_rd_req);
   assert property (@(posedge clk) disable iff (!reset_n) (start && !skip) |-> (dict_count[slot] <= 7'd64));
-  assert property (@(posedge clk) disable iff (!reset_n) fill_q <= 5'd23);
+  assert property (@(posedge clk) disable iff (!reset_n) fill_q <= 5'd15);
+  assert property (@(posedge clk) disable iff (!reset_n) dict_append |-> (fill_q < 5'd8));
+  assert property (@(posedge clk) disable iff (!reset_n) !(dict_append && line_append));
+  assert property (@(posedge clk) disable iff (!reset_n) !(dict_append && emit));
+  assert property (@(posedge clk) disable iff (!reset_n) line_append |-> (take_offset == fill_q[2:0]));
   assert property (@(posedge clk) disable iff (!reset_n) last_send |-> !pending_last_q);
   assert property (@(posedge clk) disable iff (!reset_n)
-                   $onehot0({phase_header_q, phase_sizes_q, phase_dict_q, phase_lines_q, phase_skip_q}));
+                   $onehot0({phase_header_q, phase_sizes_q, phase_body_q, phase_skip_q}));
 
   for (genvar k = 0; k < LANES; k++) begin : g_size_check
     assert property (@(posedge clk) disable iff (!reset_n)
