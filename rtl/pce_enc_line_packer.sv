@@ -1,14 +1,12 @@
 // The line packer of an encode lane codes a line two words a cycle and writes it back over its own row. Pairs come
-// from word 15 down to word 0 and take their words' dictionary answers from the window as they come in. Word 15's
-// payload sits just above the tags and each further payload above the last, so every field lands at its final place:
-// a small funnel shifter joins the pair to the unfinished granule, and finished granules go to the fill register.
-// A finished line moves to the write register unless it needs 16 granules or more, and its code goes to the packer.
+// from word 15 down to word 0 with their dictionary answers. Word 15's payload sits just above the tags and each
+// further payload above the last, so every field lands at its final place: a small funnel shifter joins the pair to
+// the unfinished granule, and finished granules go to the fill register. A finished line moves to the write register
+// unless it needs 16 granules or more, and its code goes to the packer.
 
 module pce_enc_line_packer
   import pce_pkg::*;
-#(
-  parameter int BUFFER_BITS = 2
-) (
+(
   input  logic clk,
   input  logic reset_n,
   input  logic test_enable,
@@ -21,18 +19,9 @@ module pce_enc_line_packer
   input  logic pair_last,
   input  logic [2:0] pair_index,
   input  logic [5:0] pair_line,
-  input  logic [BUFFER_BITS-1:0] pair_buffer,
   input  logic [63:0] pair_data,
-  input  logic [1:0][1:0] pair_class,
-  input  logic [1:0][3:0] pair_slot,
-
-  output logic [1:0][3:0] query_slot,
-  input  logic [1:0] query_hit,
-  input  logic [1:0] query_unprobed,
-  input  logic [1:0][5:0] query_index,
-  output logic release_valid,
-  output logic [BUFFER_BITS-1:0] release_buffer,
-  output logic [1:0] unprobed,
+  input  logic [1:0] pair_dict,
+  input  logic [1:0][5:0] pair_dict_index,
 
   output logic wr_req,
   output logic [6:0] wr_row,
@@ -40,15 +29,13 @@ module pce_enc_line_packer
   input  logic wr_grant,
   input  logic wr_done,
   output line_size_t line_size,
+  output logic line_ready,
   output logic busy
 );
 
   // Granules 1 to 14 hold payload, granule 0 the tags
   localparam int GRANULES = 15;
   localparam int PAYLOAD_BITS = 32 * (GRANULES - 1);
-  localparam logic [1:0] CLASS_ZERO = 2'd0;
-  localparam logic [1:0] CLASS_NARROW = 2'd1;
-  localparam logic [1:0] CLASS_RAW = 2'd2;
 
   function automatic logic [6:0] width(input logic [1:0] tag);
     case (tag)
@@ -64,7 +51,6 @@ module pce_enc_line_packer
   logic append_first;
   logic append_last;
   logic [2:0] append_index;
-  logic [5:0] append_line;
   logic [1:0][1:0] append_tag;
   logic [1:0][31:0] append_payload;
 
@@ -94,82 +80,51 @@ module pce_enc_line_packer
   logic [1:0][1:0] tag;
   logic [1:0][31:0] payload;
 
-  assign query_slot = pair_slot;
-
-  logic [1:0] lookup_unprobed;
-
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      lookup_unprobed[x] = 1'b0;
-      case (pair_class[x])
-        CLASS_ZERO: begin
-          tag[x] = TAG_ZERO;
-          payload[x] = '0;
-        end
-        CLASS_NARROW: begin
-          tag[x] = TAG_NARROW;
-          payload[x] = {24'd0, pair_data[32*x+:8]};
-        end
-        CLASS_RAW: begin
-          tag[x] = TAG_RAW;
-          payload[x] = pair_data[32*x+:32];
-        end
-        default: begin
-          if (query_hit[x]) begin
-            tag[x] = TAG_DICT;
-            payload[x] = {26'd0, query_index[x]};
-          end else begin
-            tag[x] = TAG_RAW;
-            payload[x] = pair_data[32*x+:32];
-          end
-          lookup_unprobed[x] = pair_go & query_unprobed[x];
-        end
-      endcase
+      if (pair_data[32*x+:32] == 32'd0) begin
+        tag[x] = TAG_ZERO;
+        payload[x] = '0;
+      end else if (word_is_narrow(pair_data[32*x+:32])) begin
+        tag[x] = TAG_NARROW;
+        payload[x] = {24'd0, pair_data[32*x+:8]};
+      end else if (pair_dict[x]) begin
+        tag[x] = TAG_DICT;
+        payload[x] = {26'd0, pair_dict_index[x]};
+      end else begin
+        tag[x] = TAG_RAW;
+        payload[x] = pair_data[32*x+:32];
+      end
     end
   end
-
-  assign release_valid = pair_go & pair_last;
-  assign release_buffer = pair_buffer;
 
   logic append_clk;
 
   pce_clock_gate u_append_gate (
     .clk(clk),
-    .enable(pair_go | ~reset_n),
+    .enable(pair_go),
     .test_enable(test_enable),
     .gated_clk(append_clk)
   );
 
+  // Data registers without reset: they count only through the valid flags
   always_ff @(posedge append_clk) begin
-    if (!reset_n) begin
-      append_first <= 1'b0;
-      append_last <= 1'b0;
-      append_index <= '0;
-      append_line <= '0;
-      append_tag <= '0;
-      append_payload <= '0;
-    end else begin
-      append_first <= pair_first;
-      append_last <= pair_last;
-      append_index <= pair_index;
-      append_line <= pair_line;
-      append_tag <= tag;
-      append_payload <= payload;
-    end
+    append_first <= pair_first;
+    append_last <= pair_last;
+    append_index <= pair_index;
+    append_tag <= tag;
+    append_payload <= payload;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       append_valid <= 1'b0;
-      unprobed <= '0;
     end else if (clear) begin
       append_valid <= 1'b0;
-      unprobed <= '0;
     end else begin
       if (~append_valid | append_go) begin
         append_valid <= pair_go;
       end
-      unprobed <= lookup_unprobed;
     end
   end
 
@@ -216,18 +171,14 @@ module pce_enc_line_packer
 
     pce_clock_gate u_clock_gate (
       .clk(clk),
-      .enable((append_go & (append_first | (|take))) | ~reset_n),
+      .enable(append_go & (append_first | (|take))),
       .test_enable(test_enable),
       .gated_clk(granule_clk)
     );
 
     always_ff @(posedge granule_clk) begin
-      if (!reset_n) begin
-        granule_bits <= '0;
-      end else begin
-        granule_bits <= ({32{take[0]}} & joined[31:0]) | ({32{take[1]}} & joined[63:32])
-                        | ({32{take[2]}} & joined[95:64]);
-      end
+      granule_bits <= ({32{take[0]}} & joined[31:0]) | ({32{take[1]}} & joined[63:32])
+                      | ({32{take[2]}} & joined[95:64]);
     end
 
     assign fill_bits[32*(g-1)+:32] = granule_bits;
@@ -236,44 +187,52 @@ module pce_enc_line_packer
   // The unfinished granule starts empty above the tags at the end of every line
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tag_bits <= '0;
-      staging <= '0;
       staging_width <= '0;
       granule <= 5'd1;
       payload_width <= '0;
-      line_code <= '0;
       result_valid <= 1'b0;
-      result_line <= '0;
     end else if (clear) begin
-      staging <= '0;
       staging_width <= '0;
       granule <= 5'd1;
       payload_width <= '0;
       result_valid <= 1'b0;
     end else begin
       if (append_go) begin
-        tag_bits[4*append_index+:4] <= {append_tag[1], append_tag[0]};
-        line_code <= code_next;
         if (append_last) begin
-          staging <= '0;
           staging_width <= '0;
           granule <= 5'd1;
           payload_width <= '0;
         end else begin
           staging_width <= joined_width[4:0];
           granule <= base_granule + 5'(joined_width[6:5]);
-          case (joined_width[6:5])
-            2'd0: staging <= joined[31:0];
-            2'd1: staging <= joined[63:32];
-            default: staging <= joined[95:64];
-          endcase
           payload_width <= width_next;
         end
       end
-      if (append_go & append_last) begin
-        result_line <= append_line;
-      end
       result_valid <= (result_valid & ~transfer) | (append_go & append_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear | (append_go & append_last)) begin
+      staging <= '0;
+    end else if (append_go) begin
+      case (joined_width[6:5])
+        2'd0: staging <= joined[31:0];
+        2'd1: staging <= joined[63:32];
+        default: staging <= joined[95:64];
+      endcase
+    end
+    if (append_go) begin
+      // A constant offset for each slice, since a variable one is read differently by other tools
+      for (int pair = 0; pair < 8; pair++) begin
+        if (append_index == 3'(pair)) begin
+          tag_bits[4*pair+:4] <= {append_tag[1], append_tag[0]};
+        end
+      end
+      line_code <= code_next;
+    end
+    if (append_go & append_last) begin
+      result_line <= pair_line;
     end
   end
 
@@ -282,13 +241,14 @@ module pce_enc_line_packer
 
   logic [PAYLOAD_BITS-1:0] write_payload;
   logic [31:0] write_tags;
+  logic [31:0] write_tags_n;
   logic write_load;
 
-  assign write_load = (transfer & ~line_raw) | ~reset_n;
+  assign write_load = transfer & ~line_raw;
 
   for (genvar slice = 0; slice < PAYLOAD_BITS / 64; slice++) begin : g_write
     logic slice_clk;
-    logic [63:0] slice_bits;
+    logic [63:0] slice_bits_n;
 
     pce_clock_gate u_clock_gate (
       .clk(clk),
@@ -297,15 +257,12 @@ module pce_enc_line_packer
       .gated_clk(slice_clk)
     );
 
+    // Held inverted, as the flip-flops have only an inverted output
     always_ff @(posedge slice_clk) begin
-      if (!reset_n) begin
-        slice_bits <= '0;
-      end else begin
-        slice_bits <= fill_bits[64*slice+:64];
-      end
+      slice_bits_n <= ~fill_bits[64*slice+:64];
     end
 
-    assign write_payload[64*slice+:64] = slice_bits;
+    assign write_payload[64*slice+:64] = ~slice_bits_n;
   end
 
   logic tags_clk;
@@ -318,12 +275,10 @@ module pce_enc_line_packer
   );
 
   always_ff @(posedge tags_clk) begin
-    if (!reset_n) begin
-      write_tags <= '0;
-    end else begin
-      write_tags <= tag_bits;
-    end
+    write_tags_n <= ~tag_bits;
   end
+
+  assign write_tags = ~write_tags_n;
 
   assign wr_line = {32'd0, write_payload, write_tags};
 
@@ -361,9 +316,16 @@ module pce_enc_line_packer
     end
   end
 
+  // A line started now goes through without a stall: nothing waits in the append stage, and the last line's result
+  // has moved or moves now to the write register
+  assign line_ready = ~append_valid & (~result_valid | transfer);
   assign busy = append_valid | result_valid | write_busy;
 
-  a_write_protocol: assert property (@(posedge clk) disable iff (!reset_n)
+  a_write_protocol: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (!wr_grant || wr_req) && (!wr_done || (write_busy && !wr_req)));
+
+  // A line goes through without a stall, which the lane's early read into the buffer relies on
+  a_no_stall: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(append_valid && !append_go));
 
 endmodule

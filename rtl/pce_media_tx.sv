@@ -92,8 +92,8 @@ module pce_media_tx
   assign media_out_valid = out_valid_q && early_n;
   assign media_out_last = out_last_q;
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(skid_valid_q && send));
-  assert property (@(posedge clk) disable iff (!reset_n) skid_valid_q |-> out_valid_q);
-  assert property (@(posedge clk) disable iff (!reset_n) space_q == !skid_valid_q);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(skid_valid_q && send));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) skid_valid_q |-> out_valid_q);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) space_q == !skid_valid_q);
 
 endmodule

@@ -553,7 +553,7 @@ module pce_packer
     assign buffer_offset[b] = offset_q;
     assign buffer_done[b] = line_append && take_last_half && take_buffer_q[b];
 
-    assert property (@(posedge clk) disable iff (!reset_n) (|(port_q & rd_word_valid)) |-> (state_q == BUFFER_FILL));
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|(port_q & rd_word_valid)) |-> (state_q == BUFFER_FILL));
   end
 
   for (genvar k = 0; k < LANES; k++) begin : g_port
@@ -571,7 +571,7 @@ module pce_packer
 
     assign rd_req[k] = |asking;
 
-    assert property (@(posedge clk) disable iff (!reset_n) $onehot0(asking));
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(asking));
   end
 
   // Lines in order into the window, one half a cycle
@@ -701,21 +701,21 @@ module pce_packer
 
   // Checks
 
-  assert property (@(posedge clk) disable iff (!reset_n) start |-> idle);
-  assert property (@(posedge clk) disable iff (!reset_n) tx_last_taken |-> pending_last_q);
-  assert property (@(posedge clk) disable iff (!reset_n) dict_rd_ack |-> dict_rd_req);
-  assert property (@(posedge clk) disable iff (!reset_n) (start && !skip) |-> (dict_count[slot] <= 7'd64));
-  assert property (@(posedge clk) disable iff (!reset_n) fill_q <= 5'd15);
-  assert property (@(posedge clk) disable iff (!reset_n) dict_append |-> (fill_q < 5'd8));
-  assert property (@(posedge clk) disable iff (!reset_n) !(dict_append && line_append));
-  assert property (@(posedge clk) disable iff (!reset_n) !(dict_append && emit));
-  assert property (@(posedge clk) disable iff (!reset_n) line_append |-> (take_offset == fill_q[2:0]));
-  assert property (@(posedge clk) disable iff (!reset_n) last_send |-> !pending_last_q);
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) start |-> idle);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) tx_last_taken |-> pending_last_q);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) dict_rd_ack |-> dict_rd_req);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (start && !skip) |-> (dict_count[slot] <= 7'd64));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) fill_q <= 5'd15);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) dict_append |-> (fill_q < 5'd8));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(dict_append && line_append));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(dict_append && emit));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) line_append |-> (take_offset == fill_q[2:0]));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) last_send |-> !pending_last_q);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                    $onehot0({phase_header_q, phase_sizes_q, phase_body_q, phase_skip_q}));
 
   for (genvar k = 0; k < LANES; k++) begin : g_size_check
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                      line_size[k].valid |-> ((32'(line_size[k].index) % LANES) == k));
   end
 

@@ -214,6 +214,19 @@ module pce_enc_lane_tb;
     end
   end
 
+  // Every output but the write line is known from the first cycle after a reset edge (four-state simulators)
+  always @(posedge clk) begin
+    if (cycle >= 2) begin
+      for (int k = 0; k < LANES; k++) begin
+        if ($isunknown({pass_done[k], pass_unresolved[k], rd_req[k], rd_row[k], wr_req[k], wr_row[k], ct_req[k],
+                        line_size[k]})) begin
+          $display("ERROR: lane %0d has an unknown output in cycle %0d", k, cycle);
+          errors++;
+        end
+      end
+    end
+  end
+
   // Count table: each probe is answered in its cycle of issue, the answer reaches the lane 4 cycles later
   logic [127:0] table_valid [4];
   logic [31:0] table_word [4][128];
