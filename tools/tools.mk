@@ -49,3 +49,62 @@ layout_views = TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MAC
 open_layout_command = $(layout_views) $(OPENROAD) -no_init -no_splash -exit $(1)
 picture_command = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen $(call open_layout_command,flow/picture.tcl) > $(basename $(2)).log 2>&1
 check_floorplan_command = CHECK_DEF=$(1) $(call open_layout_command,scripts/check_floorplan.tcl)
+
+# Open timing: the clock and lane report reads DEF, Liberty and SDC in OpenROAD
+OPEN_THREADS := 4
+open_timing_command = $(layout_views) LIB_FILES="$(LAYOUT_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(OPENROAD) -no_init -no_splash -threads $(OPEN_THREADS) -exit $(1)
+
+# Simulation
+SIM := poppy
+SIM_THREADS := 4
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+
+# Registers start at 0, as in the sign-off bench. Several of the RTL's assertions are disabled by !reset_n,
+# which is unknown in the first edges of a four-state start, so they would fail before the reset has acted.
+lanes_sim_command = $(SIM) sim -DPCE_LANES=$(1) --x-initial 0 --threads 1 --top pce_tb $(2) +test=lanes_short > $(3) 2>&1
+
+# Four states from an unknown start. The bench judges the outputs itself, and the RTL's assertions are left
+# out for the same reason as above.
+reset_sim_command = $(SIM) sim --no-assert --threads 1 --top $(1) $(2) > $(3) 2>&1
+
+# Netlist with the kit's cell models, four states, no delays
+netlist_sim_command = $(SIM) sim -nospecify --threads $(SIM_THREADS) --top $(1) $(2) > $(3) 2>&1
+
+# Equivalence of the placed netlist, without its scan outputs, against the RTL
+# The reference drops the scan outputs, and scan_en is held at 0. The search needs the resets named, since
+# without them it finds no relation between the registers.
+EQUIV := eqcheck
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 1800
+reference_command = $(SYNTH) ref --top pce $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+  --findings $(basename $(2)).findings -o $(2) $(1) > $(3) 2>&1
+equivalence_job = printf '%s\n' \
+  'input_paths:' \
+  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+  'verilog_design1_top: pce' \
+  'verilog_design2_top: pce' \
+  'liberty_files:' \
+  $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),"  - '$(lib)'") \
+  'mode: replace' \
+  'golden_x: free' \
+  'coarse_cells: true' \
+  'clock: [clk, ctl_clk]' \
+  'control_rule: off' \
+  'constants: {scan_en: 0}' \
+  'reset: {rst_n: 0, ctl_rst_n: 0}' \
+  'reset_cycles: 4' \
+  'budget_wall_s: $(EQUIV_WALL_S)' \
+  'threads: $(EQUIV_THREADS)' \
+  'report_json: report.json' \
+  'log_file: equivalence.log'
+# The stages that synthesis writes guide the search. Without them a proof of the placed netlist was not found
+# in 1,800 s, and with them it took a minute.
+# It refuses a path through a link and inputs in its own folder, so it runs in the real folder with its inputs below.
+SYNTH_STAGES = $(SYNTH_DIR)/stages
+equivalence_command = { $(equivalence_job); if [ -d $(1)/inputs/stages ]; then echo "hints: ['inputs/stages']"; fi; } > $(1)/job.yaml \
+  && (cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1)
+
+# Tools that the project's checks and CI call
+TOOL_COMMANDS := $(SYNTH) $(PNR) $(OPENROAD) $(SIM) $(EQUIV)
