@@ -82,3 +82,188 @@ check-floorplan-bad: $(LAYOUT)/9_detail_place.def tests/cases/floorplan_bad.tcl
 	@for rule in $$(cat $(CHECK_DIR)/floorplan_bad.expected); do \
 	  grep -qF "FAIL $$rule:" $(CHECK_DIR)/floorplan_bad.log || { echo "check_floorplan missed $$rule"; exit 1; }; done
 	@grep '^FAIL\|passed, ' $(CHECK_DIR)/floorplan_bad.log
+
+# Clock tree, routing, ECO and fill, each from the one before, timed at the slow, fast and typical corners
+FAST_LIB_FILES := $(FF_LIBS) $(MACRO_LIBS)
+TYPICAL_LIB_FILES := $(TT_LIBS) $(MACRO_LIBS)
+ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl
+
+.PHONY: cts global-route route eco final gds routed-picture signoff signoff-early signoff-slack
+
+cts: $(LAYOUT)/10_clock_tree.def
+global-route: $(LAYOUT)/11_global_route.def
+route: $(LAYOUT)/12_detail_route.def
+eco: $(LAYOUT)/13_eco.def
+final: $(LAYOUT)/final.def
+gds: $(LAYOUT)/final.gds
+
+define routed_stage
+$(KEYS)/$(1).key: flow/$(1).tcl $(ROUTE_COMMON) $(2)
+$(LAYOUT)/$(3).def: $(KEYS)/$(1).key
+	@mkdir -p $(LAYOUT)
+	@echo layout $(1); FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	  $$(call pnr_command,$(LAYOUT),$(NETLIST),$(FUNC_SDC),flow/$(1).tcl)
+endef
+
+$(eval $(call routed_stage,10_clock_tree,$(LAYOUT)/9_detail_place.def,10_clock_tree))
+$(eval $(call routed_stage,11_global_route,$(LAYOUT)/10_clock_tree.def,11_global_route))
+$(eval $(call routed_stage,12_detail_route,$(LAYOUT)/11_global_route.def,12_detail_route))
+$(eval $(call routed_stage,13_eco,$(LAYOUT)/12_detail_route.def,13_eco))
+$(eval $(call routed_stage,14_final,$(LAYOUT)/13_eco.def,final))
+
+# Timing of the final layout in each mode, on its own extraction
+.PHONY: timing-routed
+timing-routed: $(LAYOUT)/final.def flow/report_routed.tcl
+	@for mode in func shift; do \
+	  TIMING_STAGE=final TIMING_MODE=$$mode TIMING_SDC=constraints/$$mode.sdc TIMING_SPEF=$(LAYOUT)/13_eco.spef \
+	  FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	  $(call pnr_command,$(LAYOUT),$(NETLIST),$(FUNC_SDC),flow/report_routed.tcl) || exit 1; \
+	  cat $(LAYOUT)/final_$${mode}_summary.txt; done
+
+# GDS from the final DEF and the platform's cell layouts
+# The register files have no layout of their own and stay empty cells.
+KLAYOUT := klayout
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(KEYS)/gds.key: $(LAYOUT)/final.def flow/15_gds.py
+$(LAYOUT)/final.gds: $(KEYS)/gds.key
+	@echo gds; $(KLAYOUT) -zz -r flow/15_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(LAYOUT)/final.def -rd top=pce \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
+	  > $(LAYOUT)/15_gds.log 2>&1
+
+# Picture of the routed layout
+routed-picture: $(LAYOUT)/routed.png
+
+$(LAYOUT)/routed.png: $(LAYOUT)/final.def flow/picture_routed.tcl
+	@echo picture; PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(call open_layout_command,flow/picture_routed.tcl) > $(LAYOUT)/routed_picture.log 2>&1
+
+# Sign-off
+# A whole run needs about 40 GB at 110,000 cells, so only one runs at a time.
+SIGNOFF_CONFIG := signoff/pce.toml
+
+signoff: $(LAYOUT)/final.gds $(NETLIST)
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+
+signoff-early: $(LAYOUT)/9_detail_place.def
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $<
+
+signoff-slack: $(LAYOUT)/final.def
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-slack
+
+# Project checks
+CHECKS := build/checks
+CHECK_DEF := $(LAYOUT)/9_detail_place.def
+SCAN_CHAINS := $(LAYOUT)/scan_chains.txt
+MODEL_FILES := $(sort $(wildcard models/*.sv))
+MACRO_MODELS := $(sort $(wildcard models/fakeregfile_*.sv))
+BENCH_FILES := tb/pce_model_pkg.sv tb/pce_pages_pkg.sv tb/pce_tb.sv
+LANE_COUNTS := 3 4 5 6
+
+.PHONY: lanes check-reset-x check-reset-x-bad check-slvt check-slvt-bad check-scan-shift check-scan-shift-bad \
+  check-flow-reports check-flow-reports-bad clock-report lane-bank-table equivalence tool-commands
+
+# Short bench run at each lane count of design review R1, with the RTL's assertions
+lanes:
+	@mkdir -p $(CHECKS)/lanes
+	@failed=0; for lanes in $(LANE_COUNTS); do \
+	  log=$(CHECKS)/lanes/lanes_$$lanes.log; \
+	  if $(call lanes_sim_command,$$lanes,$(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES),$$log) \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|ERROR' $$log; then \
+	    echo "pass lanes $$lanes: $$(grep -m 1 'pages, .* cycles' $$log)"; \
+	  else echo "FAIL lanes $$lanes: see $$log"; failed=$$((failed + 1)); fi; done; \
+	  echo "$$(($(words $(LANE_COUNTS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Four-state reset check: no control output unknown after both resets
+reset_x = $(call reset_sim_command,reset_x_tb,$(1) $(MODEL_FILES) scripts/reset_x_tb.sv,$(2))
+
+check-reset-x:
+	@mkdir -p $(CHECKS)/reset
+	@$(call reset_x,$(RTL_FILES),$(CHECKS)/reset/reset_x.log); status=$$?; \
+	  grep '^pass\|^FAIL\|passed, ' $(CHECKS)/reset/reset_x.log; \
+	  [ $$status -eq 0 ] && grep -q '^[0-9]* passed, 0 failed$$' $(CHECKS)/reset/reset_x.log
+
+# The same check on a copy of the RTL with one reset removed must fail, on that output
+check-reset-x-bad: tests/cases/reset_x_bad.tcl
+	@tclsh tests/cases/reset_x_bad.tcl rtl $(CHECKS)/reset_bad/rtl
+	@if $(call reset_x,$(patsubst rtl/%,$(CHECKS)/reset_bad/rtl/%,$(RTL_FILES)),$(CHECKS)/reset_bad/reset_x.log); then \
+	  echo "reset check passed an RTL with a reset removed"; exit 1; fi
+	@for name in $$(cat $(CHECKS)/reset_bad/rtl/expected); do \
+	  grep -q "^FAIL $$name:" $(CHECKS)/reset_bad/reset_x.log || { echo "reset check missed $$name"; exit 1; }; done
+	@grep '^FAIL\|passed, ' $(CHECKS)/reset_bad/reset_x.log
+
+# SLVT share of the placed cells
+check-slvt: $(CHECK_DEF)
+	@tclsh scripts/vt_share.tcl $<
+
+check-slvt-bad: $(CHECK_DEF) tests/cases/slvt_bad.tcl
+	@mkdir -p $(CHECKS)/slvt_bad
+	@tclsh tests/cases/slvt_bad.tcl $< $(CHECKS)/slvt_bad/slvt_bad.def
+	@if tclsh scripts/vt_share.tcl $(CHECKS)/slvt_bad/slvt_bad.def > $(CHECKS)/slvt_bad/vt_share.log; then \
+	  echo "SLVT check passed a layout with too many SLVT cells"; exit 1; fi
+	@grep '^FAIL slvt_share:' $(CHECKS)/slvt_bad/vt_share.log
+
+# Scan shift through every chain of the netlist of a DEF, with chain lengths from the stitching report
+scan_shift = mkdir -p $(2) \
+  && NETLIST_DEF=$(1) NETLIST_OUT=$(2)/netlist.v $(call open_layout_command,scripts/write_netlist.tcl) > $(2)/netlist.log 2>&1 \
+  && tclsh scripts/cell_models.tcl $(2)/netlist.v $(CELL_MODEL_DIR) $(2)/cells.v \
+  && $(call netlist_sim_command,scan_shift_tb,$(2)/netlist.v $(2)/cells.v $(MACRO_MODELS) scripts/scan_shift_tb.sv \
+       $$(awk '/^chain / {printf "+length%d=%d ", $$2, $$4}' $(SCAN_CHAINS)),$(2)/scan_shift.log)
+
+check-scan-shift: $(CHECK_DEF) $(SCAN_CHAINS)
+	@$(call scan_shift,$(CHECK_DEF),$(CHECKS)/scan); status=$$?; \
+	  grep '^pass\|^FAIL\|passed, ' $(CHECKS)/scan/scan_shift.log; \
+	  [ $$status -eq 0 ] && grep -q '^16 passed, 0 failed$$' $(CHECKS)/scan/scan_shift.log
+
+# A layout whose chain 7 skips a flop must fail on chain 7 alone
+check-scan-shift-bad: $(CHECK_DEF) $(SCAN_CHAINS) tests/cases/scan_chain_bad.tcl
+	@mkdir -p $(CHECKS)/scan_bad
+	@CASE_IN=$(CHECK_DEF) CASE_OUT=$(CHECKS)/scan_bad/scan_bad.def \
+	  $(call open_layout_command,tests/cases/scan_chain_bad.tcl) > $(CHECKS)/scan_bad/case.log 2>&1
+	@if $(call scan_shift,$(CHECKS)/scan_bad/scan_bad.def,$(CHECKS)/scan_bad); then \
+	  echo "scan shift passed a broken chain"; exit 1; fi
+	@grep -q '^FAIL chain 7:' $(CHECKS)/scan_bad/scan_shift.log && grep -q '^15 passed, 1 failed$$' $(CHECKS)/scan_bad/scan_shift.log \
+	  || { echo "scan shift did not fail on chain 7 alone"; exit 1; }
+	@grep '^FAIL\|passed, ' $(CHECKS)/scan_bad/scan_shift.log
+
+# Failing conditions of the flow through placement: constraints, unconstrained endpoints, macros, supply
+check-flow-reports: $(CHECK_DEF) $(LAYOUT)/timing_func.txt $(LAYOUT)/timing_shift.txt
+	@tclsh scripts/check_flow_reports.tcl $(LAYOUT)
+
+check-flow-reports-bad: $(CHECK_DEF) $(LAYOUT)/timing_func.txt $(LAYOUT)/timing_shift.txt tests/cases/flow_reports_bad.tcl
+	@tclsh tests/cases/flow_reports_bad.tcl $(LAYOUT) $(CHECKS)/flow_reports_bad
+	@if tclsh scripts/check_flow_reports.tcl $(CHECKS)/flow_reports_bad > $(CHECKS)/flow_reports_bad.log; then \
+	  echo "flow report check passed faulty reports"; exit 1; fi
+	@for rule in $$(cat $(CHECKS)/flow_reports_bad/expected); do \
+	  grep -qF "FAIL $$rule:" $(CHECKS)/flow_reports_bad.log || { echo "flow report check missed $$rule"; exit 1; }; done
+	@grep '^FAIL\|passed, ' $(CHECKS)/flow_reports_bad.log
+
+# Clock latency and skew, port register skew and the lane-to-bank table of the layout in CHECK_DEF
+clock-report: $(CHECKS)/timing/clocks.txt
+	@cat $<
+
+lane-bank-table: $(CHECKS)/timing/lane_bank.csv
+	@cat $<
+
+$(CHECKS)/timing/clocks.txt $(CHECKS)/timing/lane_bank.csv &: $(CHECK_DEF) $(FUNC_SDC) scripts/clock_lane_report.tcl
+	@mkdir -p $(CHECKS)/timing
+	@REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(basename $(CHECK_DEF)).spef \
+	  REPORT_CLOCKS=$(CHECKS)/timing/clocks.txt REPORT_LANES=$(CHECKS)/timing/lane_bank.csv \
+	  $(call open_timing_command,scripts/clock_lane_report.tcl) > $(CHECKS)/timing/report.log 2>&1 \
+	  || { rm -f $(CHECKS)/timing/clocks.txt; grep '^FAIL\|rror' $(CHECKS)/timing/report.log; exit 1; }
+
+# Equivalence of the placed netlist with the RTL, which passes only on a proof
+equivalence: $(CHECK_DEF)
+	@rm -rf $(CHECKS)/equivalence && mkdir -p $(CHECKS)/equivalence/inputs
+	@NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$(CHECKS)/equivalence/placed.v \
+	  $(call open_layout_command,scripts/write_netlist.tcl) > $(CHECKS)/equivalence/netlist.log 2>&1
+	@tclsh scripts/remove_port.tcl $(CHECKS)/equivalence/placed.v scan_out $(CHECKS)/equivalence/inputs/netlist.v
+	@$(call reference_command,$(RTL_FILES),$(CHECKS)/equivalence/inputs/reference.v,$(CHECKS)/equivalence/reference.log)
+	@if [ -d $(SYNTH_STAGES) ]; then cp -r $(SYNTH_STAGES) $(CHECKS)/equivalence/inputs/stages; \
+	  else echo "no synthesis stages in $(SYNTH_STAGES), so the search has no hints"; fi
+	@$(call equivalence_command,$(CHECKS)/equivalence); status=$$?; \
+	  grep -o 'Verdict: [^:]*: [^;]*' $(CHECKS)/equivalence/run.log || echo "no verdict in $(CHECKS)/equivalence/run.log"; \
+	  [ $$status -eq 0 ]
+
+# Commands of the tools, for CI to find them before it starts
+tool-commands:
+	@echo $(TOOL_COMMANDS)

@@ -1,0 +1,48 @@
+# Global route, timing repair on the routes
+source [file join [file dirname [info script]] corners.tcl]
+load_clocked_stage 10_clock_tree
+
+# Pin columns of the register files
+# The pins are 24 nm squares on M4 with a supply stripe 24 nm behind them. Where an M5 track runs right over the
+# column, the router drops a via on each pin and the stack breaks M4 and M5 spacing some 700 times a macro, so M5
+# is blocked over the column and the pins are reached on M4 from the channel.
+set block [ord::get_db_block]
+set pin_layer [[ord::get_db_tech] findLayer $macro_pin_block_layer]
+set margin [dbu $macro_pin_block_margin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set x0 ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {$x0 eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        }
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    if {$x0 ne ""} {
+        odb::dbObstruction_create $block $pin_layer [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] $y1
+    }
+}
+
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $results/11_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 11_global_route_before_repair
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage 11_global_route
+save_stage 11_global_route

@@ -1,0 +1,12 @@
+# Fill and the final database
+source [file join [file dirname [info script]] corners.tcl]
+load_clocked_stage 13_eco
+read_spef $results/13_eco.spef
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage final
+
+detailed_route -check_only -output_drc $results/final_drc.rpt
+report_stage final $results/final_drc.rpt

@@ -1,0 +1,9 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization_pct,record
+cts-1,10_clock_tree,6.3,0.0,6.3,,,204607,66.4,clock_tree.rst
+cts-2,10_clock_tree,5.9,0.0,6.4,,,204010,66.3,clock_tree.rst
+cts-3,10_clock_tree,16.2,0.0,8.9,,,203820,66.1,clock_tree.rst
+cts-4,10_clock_tree,20.0,0.0,6.0,,,178826,62.4,clock_tree.rst
+grt-1,11_global_route,32.6,0.0,5.1,25,,181487,62.8,global_route.rst
+grt-2,11_global_route,33.2,0.0,6.2,5,,181443,62.8,global_route.rst
+drt-1,12_detail_route,,,,5,1487,181443,62.8,detail_route.rst
+drt-2,final,38.6,0.0,1.1,5,0,181443,62.8,detail_route.rst
