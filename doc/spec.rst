@@ -298,11 +298,12 @@ A decode lane takes one line at a time from the receive unit, expands one word a
 dictionary words in its own copy of the old dictionary, and writes the decoded line to the page image in one burst,
 while it expands the next line.
 
-An encode lane serves the build and encode passes. It reads its lines in bursts into a line buffer. In build, it
-passes over zero and narrow words, and moves the other words, two a cycle, into a window of 16 entries. A word equal
-to a waiting entry raises that entry's multiplicity instead of taking a new one. In each cycle the lane issues the
-oldest waiting entry for the count-table bank that it owns. An entry leaves the window when its probe is counted or
-dropped, and waits again for a retry. In encode, the lane classifies each word of a line, looks up the words whose
+An encode lane serves the build and encode passes. It reads its lines in bursts into two line buffers, so that one
+line is taken apart while the next arrives. In build, it passes over zero and narrow words, and moves the other words,
+one a cycle or an equal pair together, into a window of 16 entries. A word equal to a waiting entry raises that entry's
+multiplicity, up to 15, instead of taking a new one. In each cycle the lane issues the
+oldest waiting entry for the count-table bank that it owns. An entry stays in the window until its answer, leaves it when its probe is
+counted or dropped, and waits in place for a retry. In encode, the lane classifies each word of a line, looks up the words whose
 bucket is set in the dictionary mask (equal words once), and after the last answer packs the line two words a cycle
 and writes it back if it is not raw. It reports each line's code to the packer's line-size table for that slot.
 

@@ -7,3 +7,7 @@ grt-1,11_global_route,32.6,0.0,5.1,25,,181487,62.8,global_route.rst
 grt-2,11_global_route,33.2,0.0,6.2,5,,181443,62.8,global_route.rst
 drt-1,12_detail_route,,,,5,1487,181443,62.8,detail_route.rst
 drt-2,final,38.6,0.0,1.1,5,0,181443,62.8,detail_route.rst
+synth-1,synthesis,,,,,,156889,,synthesis.rst
+place-1,9_detail_place,-65.8,-227.7,1.8,,,,52.0,synthesis.rst
+place-2,9_detail_place,31.6,0.0,1.4,,,,60.1,synthesis.rst
+synth-2,synthesis,,,,,,99131,,synthesis.rst
