@@ -32,7 +32,8 @@ set_design_rules -same_polarity
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist unchanged.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/synth_results.txt
 report_estimate > $out/synth_estimate.txt
