@@ -29,9 +29,10 @@ b480505 and 5847a06, 181,443 cells after the clock tree), with the flow's extrac
 | Sustained rate at 4 lanes | 800 cycles a page | 688 (`bench_page_cycles`) | bench |
 | Page-bank read, any lane to any bank | at most 4 cycles | 4, exact, asserted in every run | bench |
 | Count-table lookup | at most 5 cycles | 5, exact, asserted in every run | bench |
-| Cells | about 50,000 | 99,131 at 4 lanes (83,137 at 3) | synthesis, [runs/synthesis.rst](runs/synthesis.rst) |
-| SLVT share | at most 25% | 9.1% | placement before the cuts |
-| Starting utilization | 52% | 52.0% (core 289.6 x 193.1 um) | placement before the cuts |
+| Cells | about 50,000 | 100,411 at 4 lanes in the flow's synthesis (83,137 at 3 lanes) | synthesis, [runs/synthesis.rst](runs/synthesis.rst) |
+| Core clock at placement, cut design | about -50 ps allowed at placement | func clk WNS -23.9 ps, TNS -94.8 ps (8 endpoints), hold +1.3 ps, shift mode met | placement in CI, commit f011b92 |
+| SLVT share | at most 25% | 9.6% | placement in CI, commit f011b92 |
+| Starting utilization | 52% | 52.0%, core 247.9 x 165.5 um, die 250.0 x 167.7 um | placement in CI, commit f011b92 |
 | Static IR drop | at most 3% per rail | not run | |
 | DRC, LVS | no class beyond a stock block's | not run | |
 | Coverage | 90% lines and branches | passed | sign-off coverage check, commit 962a203 |
