@@ -25,31 +25,6 @@ proc fail {text} {
     note "FAIL $text"
 }
 
-# Parasitics: the flow's SPEF if there is one, else extraction of a routed DEF, else the placement estimate.
-# A SPEF older than the DEF belongs to an earlier layout and is not read.
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
-if {$spef ne "" && [file exists $spef] && [file mtime $spef] >= [file mtime $::env(REPORT_DEF)]} {
-    read_spef $spef
-    set parasitics "read from $spef"
-} elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set parasitics "extracted from the routed DEF"
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-    set parasitics "estimated from placement (no routing in the DEF)"
-}
-note "layout: $::env(REPORT_DEF)"
-note "parasitics: $parasitics"
-
 # Clock tree: buffers and inverters between each clock port and its sinks, through clock gates
 proc clock_buffers {net} {
     set count 0
@@ -83,6 +58,7 @@ foreach clock {clk ctl_clk} {
         set tree 0
     }
 }
+note "layout: $::env(REPORT_DEF)"
 if {$tree} {
     set_propagated_clock [all_clocks]
     set basis "propagated"
@@ -91,6 +67,34 @@ if {$tree} {
     set basis "ideal, no clock tree"
     note "clock tree: none ($buffers(clk) buffers on clk, $buffers(ctl_clk) on ctl_clk), so clocks stay ideal"
 }
+
+# Parasitics: the flow's SPEF if there is one, else extraction of a routed DEF, else the placement estimate.
+# A SPEF older than the DEF belongs to an earlier layout and is not read. Clocks are propagated first, because
+# the estimate leaves out the nets of ideal clocks, and extracted parasitics reach the timer through a SPEF.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
+if {$spef ne "" && [file exists $spef] && [file mtime $spef] >= [file mtime $::env(REPORT_DEF)]} {
+    read_spef $spef
+    set parasitics "read from $spef"
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set extracted [file rootname $::env(REPORT_CLOCKS)].spef
+    write_spef $extracted
+    read_spef $extracted
+    set parasitics "extracted from the routed DEF into $extracted"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement (no routing in the DEF)"
+}
+note "parasitics: $parasitics"
 
 # Clock arrival at each sink, with its count, least, mean and largest value. Without a tree these are not
 # measured, and only the sinks are counted.
