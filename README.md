@@ -55,7 +55,7 @@ Open, each also in [signoff/pending](signoff/pending) where the sign-off command
 - The cut RTL has been placed but not yet routed, and no whole sign-off run (timing with sign-off's extraction at every
   corner, power, IR drop, DRC, LVS, gate simulation, equivalence of the final netlist) has been made. The outline is
   not frozen.
-- CI takes about an hour from a clean checkout, against an aim of 20 minutes ([runs/equivalence.rst](runs/equivalence.rst)).
+- CI took 41 minutes from a clean checkout of commit cc32276 (16 steps passed), against an aim of 20 minutes ([runs/equivalence.rst](runs/equivalence.rst)).
 
 
 ## Layout of the repository
