@@ -23,8 +23,25 @@ foreach inst [$block getInsts] {
         set x1 [expr {max($x1, [$box xMax])}]
         set y1 [expr {max($y1, [$box yMax])}]
     }
-    if {$x0 ne ""} {
-        odb::dbObstruction_create $block $pin_layer [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] $y1
+    if {$x0 eq ""} continue
+    set x0 [expr {$x0 - $margin}]
+    set x1 [expr {$x1 + $margin}]
+
+    # A supply strap over the column blocks the track already, and a blockage on it would count as a short.
+    set covered 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box getTechLayer] ne $pin_layer} continue
+                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    set covered 1
+                }
+            }
+        }
+    }
+    if {!$covered} {
+        odb::dbObstruction_create $block $pin_layer $x0 $y0 $x1 $y1
     }
 }
 
@@ -35,13 +52,25 @@ global_route -congestion_report_file $results/11_global_route_congestion.rpt -ve
 estimate_parasitics -global_routing
 report_stage 11_global_route_before_repair
 
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
+
+# Routed again in full after repair. An incremental update of the routes left single tracks over, and its session
+# kept that list of edges for the later reports. The router writes a report only where edges are over capacity,
+# so a report here stops the flow.
+set report $results/11_global_route_overflow.rpt
+file delete $report
+global_route -congestion_iterations 100 -congestion_report_file $report -verbose
+if {[file exists $report]} {
+    set congestion [open $report]
+    set overflow [regexp -all {violation type} [read $congestion]]
+    close $congestion
+    error "global route leaves $overflow gcell edges over capacity, see $report"
+}
 
 estimate_parasitics -global_routing
 report_stage 11_global_route

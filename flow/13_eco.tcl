@@ -4,8 +4,16 @@ load_clocked_stage 12_detail_route
 read_spef $results/12_detail_route.spef
 report_stage 13_eco_before
 
+# Worst over every clock and corner
 proc worst_slack {delay} {
-    get_property [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0] slack
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
 }
 
 proc misses {} {
@@ -41,6 +49,7 @@ if {[misses]} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin
 
     # Only new and resized cells move

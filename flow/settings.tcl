@@ -47,27 +47,35 @@ set clock_layers M4-M7
 set top_signal_layer M7
 
 # Clock tree
-# The platform's clock wire estimate is M1-like. The tree runs on M5 and M6, so it is estimated on M5.
+# The platform estimates clock wires at 51 ohm/um, but the tree runs on M5 and M6 at 19 and 12, so it is estimated on M5.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+# Slew and skew in ps at the slow corner, which leaves room under the 60 ps of clock slew allowed at the typical one
 set clock_max_slew 50
 set clock_max_skew 40
 set clock_cluster_size 24
 set setup_margin 10
 set hold_margin 5
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+# Hold repair at the fast corner padded about 2,500 flop inputs with 10,300 buffers. The delay cells give
+# several buffers' delay in one cell, so they are freed for the repairs of the layout.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set clock_balance_tolerance 10
 
 # Global route
 # M2 to M4 keep the platform's quarter of their tracks for pin access and vias. M5 to M7 have no pins to reach, and
 # their supply straps already count as blockages, so a quarter on top of those overflowed single tracks under the M6 straps.
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+# M6 then still overflowed by one track on 23 edges over the pin side of the page banks, where wires cross the
+# bank to reach its pins, and by one at a twentieth. M6 has no pins, and the detailed router closed those edges
+# without a marker, so M6 keeps no reserve.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.0 M7 0.15}
 set macro_pin_block_layer M5
 set macro_pin_block_margin 0.012
 
 # Routed design
 set extraction_rules rcx_patterns.rules
-set eco_hold_margin 2
+# Sign-off's extraction read hold 1 ps worse than the flow's own on the routed block.
+set eco_hold_margin 3
 # Gaps beside SLVT cells take SLVT fillers, so each flavour has its own.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
