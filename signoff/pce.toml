@@ -115,72 +115,50 @@ sources.VDD = [
     ["M9", 6.28, 48.20], ["M9", 6.28, 54.20], ["M9", 6.28, 60.20],
     ["M9", 6.28, 91.40], ["M9", 6.28, 97.40], ["M9", 6.28, 103.40],
     ["M9", 6.28, 134.60], ["M9", 6.28, 140.60], ["M9", 6.28, 146.60],
-    ["M9", 6.28, 177.80], ["M9", 6.28, 183.80], ["M9", 6.28, 189.80],
     ["M9", 49.48, 5.00], ["M9", 49.48, 11.00], ["M9", 49.48, 17.00],
     ["M9", 49.48, 48.20], ["M9", 49.48, 54.20], ["M9", 49.48, 60.20],
     ["M9", 49.48, 91.40], ["M9", 49.48, 97.40], ["M9", 49.48, 103.40],
     ["M9", 49.48, 134.60], ["M9", 49.48, 140.60], ["M9", 49.48, 146.60],
-    ["M9", 49.48, 177.80], ["M9", 49.48, 183.80], ["M9", 49.48, 189.80],
     ["M9", 92.68, 5.00], ["M9", 92.68, 11.00], ["M9", 92.68, 17.00],
     ["M9", 92.68, 48.20], ["M9", 92.68, 54.20], ["M9", 92.68, 60.20],
     ["M9", 92.68, 91.40], ["M9", 92.68, 97.40], ["M9", 92.68, 103.40],
     ["M9", 92.68, 134.60], ["M9", 92.68, 140.60], ["M9", 92.68, 146.60],
-    ["M9", 92.68, 177.80], ["M9", 92.68, 183.80], ["M9", 92.68, 189.80],
     ["M9", 135.88, 5.00], ["M9", 135.88, 11.00], ["M9", 135.88, 17.00],
     ["M9", 135.88, 48.20], ["M9", 135.88, 54.20], ["M9", 135.88, 60.20],
     ["M9", 135.88, 91.40], ["M9", 135.88, 97.40], ["M9", 135.88, 103.40],
     ["M9", 135.88, 134.60], ["M9", 135.88, 140.60], ["M9", 135.88, 146.60],
-    ["M9", 135.88, 177.80], ["M9", 135.88, 183.80], ["M9", 135.88, 189.80],
     ["M9", 179.08, 5.00], ["M9", 179.08, 11.00], ["M9", 179.08, 17.00],
     ["M9", 179.08, 48.20], ["M9", 179.08, 54.20], ["M9", 179.08, 60.20],
     ["M9", 179.08, 91.40], ["M9", 179.08, 97.40], ["M9", 179.08, 103.40],
     ["M9", 179.08, 134.60], ["M9", 179.08, 140.60], ["M9", 179.08, 146.60],
-    ["M9", 179.08, 177.80], ["M9", 179.08, 183.80], ["M9", 179.08, 189.80],
     ["M9", 222.28, 5.00], ["M9", 222.28, 11.00], ["M9", 222.28, 17.00],
     ["M9", 222.28, 48.20], ["M9", 222.28, 54.20], ["M9", 222.28, 60.20],
     ["M9", 222.28, 91.40], ["M9", 222.28, 97.40], ["M9", 222.28, 103.40],
-    ["M9", 222.28, 134.60], ["M9", 222.28, 140.60], ["M9", 222.28, 146.60],
-    ["M9", 222.28, 177.80], ["M9", 222.28, 183.80], ["M9", 222.28, 189.80],
-    ["M9", 265.48, 5.00], ["M9", 265.48, 11.00], ["M9", 265.48, 17.00],
-    ["M9", 265.48, 48.20], ["M9", 265.48, 54.20], ["M9", 265.48, 60.20],
-    ["M9", 265.48, 91.40], ["M9", 265.48, 97.40], ["M9", 265.48, 103.40],
-    ["M9", 265.48, 134.60], ["M9", 265.48, 140.60], ["M9", 265.48, 146.60],
-    ["M9", 265.48, 177.80], ["M9", 265.48, 183.80], ["M9", 265.48, 189.80]
+    ["M9", 222.28, 134.60], ["M9", 222.28, 140.60], ["M9", 222.28, 146.60]
 ]
 sources.VSS = [
     ["M9", 24.68, 5.00], ["M9", 24.68, 11.00], ["M9", 24.68, 17.00],
     ["M9", 24.68, 48.20], ["M9", 24.68, 54.20], ["M9", 24.68, 60.20],
     ["M9", 24.68, 91.40], ["M9", 24.68, 97.40], ["M9", 24.68, 103.40],
     ["M9", 24.68, 134.60], ["M9", 24.68, 140.60], ["M9", 24.68, 146.60],
-    ["M9", 24.68, 177.80], ["M9", 24.68, 183.80], ["M9", 24.68, 189.80],
     ["M9", 67.88, 5.00], ["M9", 67.88, 11.00], ["M9", 67.88, 17.00],
     ["M9", 67.88, 48.20], ["M9", 67.88, 54.20], ["M9", 67.88, 60.20],
     ["M9", 67.88, 91.40], ["M9", 67.88, 97.40], ["M9", 67.88, 103.40],
     ["M9", 67.88, 134.60], ["M9", 67.88, 140.60], ["M9", 67.88, 146.60],
-    ["M9", 67.88, 177.80], ["M9", 67.88, 183.80], ["M9", 67.88, 189.80],
     ["M9", 111.08, 5.00], ["M9", 111.08, 11.00], ["M9", 111.08, 17.00],
     ["M9", 111.08, 48.20], ["M9", 111.08, 54.20], ["M9", 111.08, 60.20],
     ["M9", 111.08, 91.40], ["M9", 111.08, 97.40], ["M9", 111.08, 103.40],
     ["M9", 111.08, 134.60], ["M9", 111.08, 140.60], ["M9", 111.08, 146.60],
-    ["M9", 111.08, 177.80], ["M9", 111.08, 183.80], ["M9", 111.08, 189.80],
     ["M9", 154.28, 5.00], ["M9", 154.28, 11.00], ["M9", 154.28, 17.00],
     ["M9", 154.28, 48.20], ["M9", 154.28, 54.20], ["M9", 154.28, 60.20],
     ["M9", 154.28, 91.40], ["M9", 154.28, 97.40], ["M9", 154.28, 103.40],
     ["M9", 154.28, 134.60], ["M9", 154.28, 140.60], ["M9", 154.28, 146.60],
-    ["M9", 154.28, 177.80], ["M9", 154.28, 183.80], ["M9", 154.28, 189.80],
     ["M9", 197.48, 5.00], ["M9", 197.48, 11.00], ["M9", 197.48, 17.00],
     ["M9", 197.48, 48.20], ["M9", 197.48, 54.20], ["M9", 197.48, 60.20],
     ["M9", 197.48, 91.40], ["M9", 197.48, 97.40], ["M9", 197.48, 103.40],
     ["M9", 197.48, 134.60], ["M9", 197.48, 140.60], ["M9", 197.48, 146.60],
-    ["M9", 197.48, 177.80], ["M9", 197.48, 183.80], ["M9", 197.48, 189.80],
     ["M9", 240.68, 5.00], ["M9", 240.68, 11.00], ["M9", 240.68, 17.00],
     ["M9", 240.68, 48.20], ["M9", 240.68, 54.20], ["M9", 240.68, 60.20],
     ["M9", 240.68, 91.40], ["M9", 240.68, 97.40], ["M9", 240.68, 103.40],
-    ["M9", 240.68, 134.60], ["M9", 240.68, 140.60], ["M9", 240.68, 146.60],
-    ["M9", 240.68, 177.80], ["M9", 240.68, 183.80], ["M9", 240.68, 189.80],
-    ["M9", 283.88, 5.00], ["M9", 283.88, 11.00], ["M9", 283.88, 17.00],
-    ["M9", 283.88, 48.20], ["M9", 283.88, 54.20], ["M9", 283.88, 60.20],
-    ["M9", 283.88, 91.40], ["M9", 283.88, 97.40], ["M9", 283.88, 103.40],
-    ["M9", 283.88, 134.60], ["M9", 283.88, 140.60], ["M9", 283.88, 146.60],
-    ["M9", 283.88, 177.80], ["M9", 283.88, 183.80], ["M9", 283.88, 189.80]
+    ["M9", 240.68, 134.60], ["M9", 240.68, 140.60], ["M9", 240.68, 146.60]
 ]
