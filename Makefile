@@ -69,7 +69,7 @@ $(LAYOUT)/placed.png: $(LAYOUT)/9_detail_place.def flow/picture.tcl
 	@echo picture; $(call picture_command,$<,$@)
 
 # Floorplan and scan rules of the placed design
-check-floorplan: $(LAYOUT)/9_detail_place.def
+check-floorplan: $(CHECK_DEF)
 	$(call check_floorplan_command,$<)
 
 # The same rules on a placed design with known faults must fail, on each of them
@@ -88,7 +88,7 @@ FAST_LIB_FILES := $(FF_LIBS) $(MACRO_LIBS)
 TYPICAL_LIB_FILES := $(TT_LIBS) $(MACRO_LIBS)
 ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl
 
-.PHONY: cts global-route route eco final gds routed-picture signoff signoff-early signoff-slack
+.PHONY: cts global-route route eco final gds routed-picture signoff signoff-early signoff-slack signoff-layout
 
 cts: $(LAYOUT)/10_clock_tree.def
 global-route: $(LAYOUT)/11_global_route.def
@@ -110,6 +110,32 @@ $(eval $(call routed_stage,11_global_route,$(LAYOUT)/10_clock_tree.def,11_global
 $(eval $(call routed_stage,12_detail_route,$(LAYOUT)/11_global_route.def,12_detail_route))
 $(eval $(call routed_stage,13_eco,$(LAYOUT)/12_detail_route.def,13_eco))
 $(eval $(call routed_stage,14_final,$(LAYOUT)/13_eco.def,final))
+
+# Hand-off views of the final layout: abstract, netlist and constraints, then timing model and parasitics by corner
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_SDC := $(VIEWS)/func_without_drivers.sdc
+
+.PHONY: views
+views: $(LAYOUT)/final.gds $(VIEWS)/pce.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/pce.lib)
+
+$(KEYS)/views.key: flow/16_views.tcl $(FLOW_COMMON) $(SHIFT_SDC) $(LAYOUT)/final.def
+$(VIEWS)/pce.lef $(VIEWS)/pce.v $(VIEWS)/pce_func.sdc $(VIEWS)/pce_shift.sdc &: $(KEYS)/views.key
+	@mkdir -p $(VIEWS)
+	@echo views; FINAL_DATABASE=$(LAYOUT)/final.odb MODE_SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)" \
+	  $(call pnr_command,$(VIEWS),$(NETLIST),$(FUNC_SDC),flow/16_views.tcl)
+
+# The timing models are written without the input driving cell, which would otherwise be counted into every arc.
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(KEYS)/timing_view.key: flow/16_timing_view.tcl $(ROUTE_COMMON) $(VIEW_SDC) $(LAYOUT)/final.def
+$(VIEWS)/%/pce.lib $(VIEWS)/%/pce.spef: $(KEYS)/timing_view.key
+	@mkdir -p $(VIEWS)/$*
+	@echo views $*; FINAL_DATABASE=$(LAYOUT)/final.odb VIEW_CORNER=$* \
+	  FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	  $(call pnr_command,$(VIEWS)/$*,$(NETLIST),$(VIEW_SDC),flow/16_timing_view.tcl)
 
 # Timing of the final layout in each mode, on its own extraction
 .PHONY: timing-routed
@@ -141,8 +167,28 @@ $(LAYOUT)/routed.png: $(LAYOUT)/final.def flow/picture_routed.tcl
 # A whole run needs about 40 GB at 110,000 cells, so only one runs at a time.
 SIGNOFF_CONFIG := signoff/pce.toml
 
-signoff: $(LAYOUT)/final.gds $(NETLIST)
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+# make signoff runs the whole command on the final layout, then the project's own checks on that layout. Every
+# step runs even after one has failed, and the figures are gathered in build/checks/final/figures.txt.
+FINAL_CHECKS := build/checks/final
+FINAL_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table equivalence
+SIGNOFF_THREADS := 4
+
+signoff: $(LAYOUT)/final.gds views
+	@rm -rf $(FINAL_CHECKS) && mkdir -p $(FINAL_CHECKS)
+	@failed=""; \
+	  signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) > $(FINAL_CHECKS)/signoff.log 2>&1; \
+	  verdict="$$(tail -n 1 $(FINAL_CHECKS)/signoff.log)"; echo "$$verdict"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed signoff"; \
+	  for step in $(FINAL_STEPS); do \
+	    if $(MAKE) --no-print-directory CHECK_DEF=$(LAYOUT)/final.def CHECK_SPEF=$(LAYOUT)/13_eco.spef CHECKS=$(FINAL_CHECKS) \
+	      $$step > $(FINAL_CHECKS)/$$step.log 2>&1; then echo "pass $$step"; \
+	    else echo "FAIL $$step: see $(FINAL_CHECKS)/$$step.log"; failed="$$failed $$step"; fi; done; \
+	  { echo "signoff: $$verdict"; grep -h '^figures:' $(FINAL_CHECKS)/signoff.log; \
+	    grep -h '^pass\|^FAIL\|passed, \|Verdict' $(addprefix $(FINAL_CHECKS)/,$(addsuffix .log,$(FINAL_STEPS))); \
+	    cat $(LAYOUT)/final_summary.txt $(FINAL_CHECKS)/timing/clocks.txt $(FINAL_CHECKS)/timing/lane_bank.csv; \
+	  } > $(FINAL_CHECKS)/figures.txt 2>&1; \
+	  echo "figures in $(FINAL_CHECKS)/figures.txt"; \
+	  if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 signoff-early: $(LAYOUT)/9_detail_place.def
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $<
@@ -150,9 +196,13 @@ signoff-early: $(LAYOUT)/9_detail_place.def
 signoff-slack: $(LAYOUT)/final.def
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-slack
 
+signoff-layout: $(LAYOUT)/final.def
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna --out build/signoff-layout
+
 # Project checks
 CHECKS := build/checks
 CHECK_DEF := $(LAYOUT)/9_detail_place.def
+CHECK_SPEF := $(basename $(CHECK_DEF)).spef
 SCAN_CHAINS := $(LAYOUT)/scan_chains.txt
 MODEL_FILES := $(sort $(wildcard models/*.sv))
 MACRO_MODELS := $(sort $(wildcard models/fakeregfile_*.sv))
@@ -246,7 +296,7 @@ lane-bank-table: $(CHECKS)/timing/lane_bank.csv
 
 $(CHECKS)/timing/clocks.txt $(CHECKS)/timing/lane_bank.csv &: $(CHECK_DEF) $(FUNC_SDC) scripts/clock_lane_report.tcl
 	@mkdir -p $(CHECKS)/timing
-	@REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(basename $(CHECK_DEF)).spef \
+	@REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(CHECK_SPEF) \
 	  REPORT_CLOCKS=$(CHECKS)/timing/clocks.txt REPORT_LANES=$(CHECKS)/timing/lane_bank.csv \
 	  $(call open_timing_command,scripts/clock_lane_report.tcl) > $(CHECKS)/timing/report.log 2>&1 \
 	  || { rm -f $(CHECKS)/timing/clocks.txt; grep '^FAIL\|rror' $(CHECKS)/timing/report.log; exit 1; }
