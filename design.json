@@ -69,7 +69,8 @@
    "+test=registers",
    "+test=directed",
    "+test=stall",
-   "+test=lanes_short"
+   "+test=lanes_short",
+   "+test=dictionary"
   ]
  },
  "spec": "doc/spec.rst",

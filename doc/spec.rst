@@ -120,7 +120,10 @@ A line whose encoding would need 16 or more granules is sent raw, with code 15. 
 
 The new dictionary holds at most 64 words. Each of them is neither zero nor narrow, occurs at least twice in the
 page, and has a hash bucket (below) that no other dictionary word has. Which words are chosen, and in which order,
-depends on the lane schedule and the caps, and a verifier takes it from the output page.
+depends on the lane schedule and the caps, and a verifier takes it from the output page. The count is fixed in one
+case: when no two of the page's repeated wide words share a bucket, there are at most 64 of them, at most 8 of them
+or all of them lie in one count-table bank, and the build is not capped, every one of them joins the dictionary.
+A page without a repeated wide word gets an empty dictionary.
 
 The output length is ``B = 2 + ceil(D / 8) + ceil(G / 8)`` beats, where ``G`` is the sum of the 64 lines' granule
 counts. The size class is ``min(9, ceil((32 B + H) / 512))``, where ``H`` is the

@@ -380,6 +380,42 @@ package pce_model_pkg;
     return total;
   endfunction
 
+  // Dictionary size where the encoding rule leaves no choice, else -1. Counts never exceed the truth, so a page
+  // without a repeated wide word gets none. Every repeated word joins when no two wide words share a bucket (no chain,
+  // so nothing is dropped), there are at most 64 of them, and the dictionary queue cannot fill: at most 8 words, or
+  // all in one count-table bank, which sends at most one word a cycle. A capped build is the caller's case.
+  function automatic int fixed_dict_count(const ref page_t page);
+    /*verilator no_inline_task*/
+    int seen[word_t];
+    bit [511:0] buckets;
+    bit [3:0] banks;
+    bit shared;
+    int repeated;
+    buckets = '0;
+    banks = '0;
+    shared = 0;
+    repeated = 0;
+    for (int k = 0; k < 1024; k++) begin
+      if (is_short(page[k])) continue;
+      if (seen.exists(page[k])) seen[page[k]]++;
+      else seen[page[k]] = 1;
+    end
+    foreach (seen[w]) begin
+      logic [8:0] bucket;
+      bucket = word_hash(w);
+      if (buckets[bucket]) shared = 1;
+      buckets[bucket] = 1;
+      if (seen[w] >= 2) begin
+        repeated++;
+        banks[bucket[1:0]] = 1;
+      end
+    end
+    if (repeated == 0) return 0;
+    if (shared || repeated > DICT_WORDS) return -1;
+    if (repeated > 8 && $countones(banks) > 1) return -1;
+    return repeated;
+  endfunction
+
   // Output page check against the input page.
   // Returns "" when the page is right, else the first fault found.
   function automatic string output_check(const ref beat_t beats[$], input page_t expected, input int headroom,

@@ -16,7 +16,11 @@ package pce_pages_pkg;
     PAGE_LINE_EDGES,
     PAGE_INCOMPRESSIBLE,
     PAGE_BANK_CROWD,
-    PAGE_MIXED
+    PAGE_MIXED,
+    PAGE_BANK_PAIRS,
+    PAGE_NEAR_PAIRS,
+    PAGE_LATE_LOOKUPS,
+    PAGE_LAST_RETRY
   } page_kind_t;
 
   localparam word_t FLOAT_ONE = 32'h3F80_0000;
@@ -34,6 +38,10 @@ package pce_pages_pkg;
       PAGE_LINE_EDGES: return "lines at the raw limit";
       PAGE_INCOMPRESSIBLE: return "incompressible";
       PAGE_BANK_CROWD: return "one crowded count-table bank";
+      PAGE_BANK_PAIRS: return "pairs of equal lines in one bank";
+      PAGE_NEAR_PAIRS: return "words twice a few words apart";
+      PAGE_LATE_LOOKUPS: return "lookups of one bank at line ends";
+      PAGE_LAST_RETRY: return "a retry as each lane's last probe";
       default: return "mixed lines";
     endcase
   endfunction
@@ -103,6 +111,18 @@ package pce_pages_pkg;
 
     static function void fill_distinct(ref page_t page, input int first, input int last);
       for (int k = first; k <= last; k++) page[k] = wide_word();
+    endfunction
+
+    // Wide words of count-table bank 0, each in a home row of its own
+    static function void bank_words(output word_t words[64]);
+      int rows[$];
+      for (int r = 0; r < 128; r++) rows.push_back(r);
+      for (int n = 0; n < 64; n++) begin
+        int pick;
+        pick = below(rows.size());
+        words[n] = word_in_bucket({7'(rows[pick]), 2'b00});
+        rows.delete(pick);
+      end
     endfunction
 
     static function void make(input int kind, output page_t page);
@@ -208,6 +228,103 @@ package pce_pages_pkg;
           word_t pool[256];
           for (int p = 0; p < 256; p++) pool[p] = word_in_bucket({7'(p % 8), 2'b00});
           for (int k = 0; k < 1024; k++) page[k] = pool[below(256)];
+        end
+
+        // Lines 2q and 2q + 1 hold the same 16 words in the same order, so neighbouring lanes probe one row in
+        // consecutive cycles, and every lane's window fills while it waits for bank 0
+        PAGE_BANK_PAIRS: begin
+          word_t words[64];
+          bank_words(words);
+          for (int n = 0; n < 64; n++) begin
+            page[32 * (n / 16) + n % 16] = words[n];
+            page[32 * (n / 16) + 16 + n % 16] = words[n];
+          end
+        end
+
+        // At four lanes, lane 1's first eight lines are full of wide words, so that its window holds about ten
+        // entries, and two words of each come twice a few words apart, so that the second copy often arrives while
+        // the first one's probe is out. The other words are single, in banks 1 to 3. The other lines hold one word
+        // twice at random places.
+        PAGE_NEAR_PAIRS: begin
+          word_t words[64];
+          logic [511:0] used;
+          int next_word;
+          bank_words(words);
+          used = '0;
+          for (int n = 0; n < 64; n++) used[word_hash(words[n])] = 1;
+          next_word = 0;
+          for (int i = 0; i < 64; i++) begin
+            if (i % 4 == 1 && i < 32) begin
+              bit [15:0] taken;
+              taken = '0;
+              for (int r = 0; r < 2; r++) begin
+                int first;
+                int second;
+                do begin
+                  first = below(16);
+                  second = first + 3 + below(6);
+                end while (second > 15 || taken[first] || taken[second]);
+                taken[first] = 1;
+                taken[second] = 1;
+                page[16*i + first] = words[next_word];
+                page[16*i + second] = words[next_word];
+                next_word++;
+              end
+              for (int j = 0; j < 16; j++) begin
+                logic [8:0] bucket;
+                if (taken[j]) continue;
+                do bucket = {7'(next()), 2'(1 + j % 3)}; while (used[bucket]);
+                used[bucket] = 1;
+                page[16*i + j] = word_in_bucket(bucket);
+              end
+            end else if (next_word < 64) begin
+              int first;
+              int second;
+              first = below(15);
+              second = first + 1 + below(15 - first);
+              page[16*i + first] = words[next_word];
+              page[16*i + second] = words[next_word];
+              next_word++;
+            end
+          end
+        end
+
+        // At four lanes, a lane's second line ends with two dictionary words of count-table bank 0 and its fourth
+        // line with fourteen, while the lines before them have nothing to look up. The words take the window's
+        // entries in order, and the answers come one every 4 cycles, so the highest entry is answered last. Each
+        // word is in lanes k and k + 2.
+        PAGE_LATE_LOOKUPS: begin
+          word_t words[64];
+          bank_words(words);
+          for (int i = 0; i < 64; i++) page[16*i + below(16)] = narrow_word();
+          for (int k = 0; k < 4; k++) begin
+            for (int j = 0; j < 16; j++) begin
+              word_t w;
+              w = words[(16 * k + j) % 32];
+              if (j < 2) page[16*(4 + k) + 14 + j] = w;
+              else page[16*(12 + k) + j] = w;
+            end
+          end
+        end
+
+        // At four lanes, lane 3's last line holds the second copy of a word whose home row another word took before
+        // it, so the lane's last probe comes back for a retry at depth 2. The other lanes end alike.
+        PAGE_LAST_RETRY: begin
+          logic [511:0] used;
+          used = '0;
+          for (int k = 0; k < 4; k++) begin
+            logic [8:0] bucket;
+            word_t first;
+            word_t second;
+            // Home rows below 64, clear of the free rows that chains take from the top
+            do bucket = {1'b0, 8'(next())}; while (used[bucket]);
+            used[bucket] = 1;
+            first = word_in_bucket(bucket);
+            do second = word_in_bucket(bucket); while (second == first);
+            page[16*k] = first;
+            page[16*(4 + k)] = second;
+            page[16*(60 + k) + below(16)] = second;
+          end
         end
 
         default: begin

@@ -228,7 +228,7 @@ module pce_tb;
     page_desc[id][39:32] = 8'(id);
     page_desc[id][31:0] = page_source::next();
     page_kind[id] = kind;
-    expect_dict[id] = (kind == PAGE_ZERO) ? 0 : (kind == PAGE_ONE_WORD) ? 1 : -1;
+    expect_dict[id] = fixed_dict_count(page_words[id]);
     expect_class[id] = -1;
     accept_edge[id] = -1;
     rx_done_edge[id] = -1;
@@ -2268,6 +2268,35 @@ module pce_tb;
     finish_test();
   endtask
 
+  // Pages whose dictionary the encoding rule fixes. They probe at most 48 words a lane and bank, far below the 100
+  // slots that a lane has for each bank before the build cap.
+  task automatic test_dictionary();
+    int kinds[7];
+    int ids[$];
+    cycle_limit = 12000;
+    start_up(0);
+    kinds = '{PAGE_BANK_PAIRS, PAGE_NEAR_PAIRS, PAGE_LATE_LOOKUPS, PAGE_LAST_RETRY, PAGE_BANK_PAIRS, PAGE_NEAR_PAIRS,
+              PAGE_LATE_LOOKUPS};
+    for (int k = 0; k < 7; k++) begin
+      ids.push_back(queue_new(kinds[k]));
+      // Each second word is counted at its link row and again by its retry there
+      if (kinds[k] == PAGE_LAST_RETRY) expect_dict[ids[k]] = 4;
+      if (expect_dict[ids[k]] < 0) fail($sformatf("bench: dictionary of %s is not fixed", page_name(ids[k])));
+    end
+    wait_drained();
+
+    for (int k = 0; k < 7; k++) begin
+      int id;
+      id = ids[k];
+      require(cpl_value[id][47:44] == STATUS_DONE, $sformatf("%s done", page_name(id)));
+      if (cpl_value[id][29]) fail($sformatf("%s reports build_capped, far below the cap", page_name(id)));
+      // Each line waits for its answers, so a dictionary word coded raw without the cap is a fault
+      if (page_kind[id] == PAGE_LATE_LOOKUPS) require(!cpl_value[id][30], $sformatf("%s without encode cap",
+                                                                                   page_name(id)));
+    end
+    finish_test();
+  endtask
+
   // One process for each test
   function automatic bit test_is(string name);
     string given;
@@ -2286,12 +2315,13 @@ module pce_tb;
   initial if (test_is("directed")) test_directed();
   initial if (test_is("stall")) test_stall();
   initial if (test_is("lanes_short")) test_lanes_short();
+  initial if (test_is("dictionary")) test_dictionary();
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     if (!(test_is("workload") || test_is("random") || test_is("gaps") || test_is("notify") || test_is("malformed") ||
           test_is("reset") || test_is("registers") || test_is("directed") || test_is("stall") ||
-          test_is("lanes_short"))) begin
+          test_is("lanes_short") || test_is("dictionary"))) begin
       $display("BENCH FAIL: unknown test %s", test_name);
       $finish;
     end
