@@ -29,6 +29,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; in functional mode scan_en and test_mode are 0"
 
+# Ports that the specification leaves unused
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[31]", "cpl_data[46]", "cpl_data[47]"]
+reason = "completion bit 31 is reserved as 0, and the status field's values 0 to 2 leave its two upper bits at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words, so address bits 1 and 0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]",
+    "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+    "axil_wstrb[2]", "axil_wstrb[3]"
+]
+reason = "no writable register field lies above bit 12, so the upper write data bits and their byte strobes are ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "desc_data[29]", "desc_data[30]", "desc_data[31]",
+    "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]",
+    "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"
+]
+reason = "the descriptor carries only the page address in bits 28 to 0 and the tag in bits 39 to 32, and ignores the other bits"
+
 # Clock and reset ports
 [[timing.port]]
 name = "rst_n"
