@@ -163,6 +163,11 @@ routed-picture: $(LAYOUT)/routed.png
 $(LAYOUT)/routed.png: $(LAYOUT)/final.def flow/picture_routed.tcl
 	@echo picture; PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(call open_layout_command,flow/picture_routed.tcl) > $(LAYOUT)/routed_picture.log 2>&1
 
+# The README's picture is a smaller copy of the routed one, and is committed
+.PHONY: readme-picture
+readme-picture: $(LAYOUT)/routed.png
+	convert $< -resize 1000x -colors 128 PNG8:doc/images/pce_routed.png
+
 # Sign-off
 # A whole run needs about 40 GB at 110,000 cells, so only one runs at a time.
 SIGNOFF_CONFIG := signoff/pce.toml
