@@ -417,6 +417,8 @@ and the count table, and leaves at the south-east corner.
 
 Macros stay in R0 or MY, because their M4 pins lie on one vertical edge. Each has a 2 um halo, and its pin side a
 channel of at least 10 um, since a bank's 210 pins leave at a 0.144 um pitch and its inputs need room for hold buffers.
-The power grid has M1 rails, straps on M2, M5 and M6, and M8 and M9 carry the supply across the block, with its
-supply pins on M9. The macros' M4 supply stripes are strapped on M5. Each memory is taken as 3 mW for IR analysis, and
+The power grid has M1 and M2 rails, straps on M5 (5.4 um pitch) and M6 (5.4 um), short M7 straps (10.8 um) that
+join M6 to M8, and M8 and M9 straps of 1.6 um at a 7.2 um pitch that carry the supply across the block, with its
+supply pins on M9. The block is fed by micro-bumps whose VDD and VSS columns stand 21.6 um apart, each over an M9
+strap of its net. The macros' M4 supply stripes are strapped on M5. Each memory is taken as 3 mW for IR analysis, and
 the static drop stays within 3% of the supply on each rail.
