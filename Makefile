@@ -14,6 +14,10 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(FUNC_SDC)
 
 include tools/tools.mk
 
+# Layout that the project's checks read, the placed one unless make is given another
+CHECK_DEF := $(LAYOUT)/9_detail_place.def
+CHECK_SPEF := $(basename $(CHECK_DEF)).spef
+
 .PHONY: synth floorplan place timing-place layout-picture check-floorplan check-floorplan-bad FORCE
 
 synth: $(NETLIST)
@@ -177,11 +181,13 @@ SIGNOFF_CONFIG := signoff/pce.toml
 FINAL_CHECKS := build/checks/final
 FINAL_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table equivalence
 SIGNOFF_THREADS := 4
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS :=
 
 signoff: $(LAYOUT)/final.gds views
 	@rm -rf $(FINAL_CHECKS) && mkdir -p $(FINAL_CHECKS)
 	@failed=""; \
-	  signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) > $(FINAL_CHECKS)/signoff.log 2>&1; \
+	  signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) > $(FINAL_CHECKS)/signoff.log 2>&1; \
 	  verdict="$$(tail -n 1 $(FINAL_CHECKS)/signoff.log)"; echo "$$verdict"; \
 	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed signoff"; \
 	  for step in $(FINAL_STEPS); do \
@@ -206,8 +212,6 @@ signoff-layout: $(LAYOUT)/final.def
 
 # Project checks
 CHECKS := build/checks
-CHECK_DEF := $(LAYOUT)/9_detail_place.def
-CHECK_SPEF := $(basename $(CHECK_DEF)).spef
 SCAN_CHAINS := $(LAYOUT)/scan_chains.txt
 MODEL_FILES := $(sort $(wildcard models/*.sv))
 MACRO_MODELS := $(sort $(wildcard models/fakeregfile_*.sv))
