@@ -28,6 +28,10 @@ peak memory                     3.8 GB    3.7 GB
 extraction                      refused   clean
 =============================== ========= =========
 
+The router's check of drt-2 also named two shorts that it does not count, between the blockage and the M5 VSS
+strap over the pin columns of count-table banks 1 and 3, which that strap already covers. The blockage now leaves out
+every column that a supply strap on M5 crosses, and the check is clean.
+
 After drt-2 the ECO stage found nothing to repair by the flow's constraints (setup +38.6 ps at the slow corner, hold
 +1.1 ps at the fast corner), and the router's check on the filled layout found no marker. Sign-off's routing and DRC
 checks were not run on it.

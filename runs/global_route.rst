@@ -6,7 +6,6 @@ grt-1 routed the clock-tree database (181,487 cells) with the platform's adjustm
 
     M4             1364327        616523           45.19%             1 /  0 /  3
     M6              890940        416370           46.73%             1 /  0 / 22
-    [INFO GRT-9010] 25 gcell edges exceed the adjusted capacity by 25 tracks; all have free tracks.
 
 22 of the 25 were on M6, in gcells under the M6 supply straps (5.4 um pitch), whose tracks already count as blocked.
 M5 to M7 have no pins to reach, so they need less of a reserve than the pin layers. grt-2 keeps 0.25 on M2 to M4 and

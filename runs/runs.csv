@@ -6,8 +6,22 @@ cts-4,10_clock_tree,20.0,0.0,6.0,,,178826,62.4,clock_tree.rst
 grt-1,11_global_route,32.6,0.0,5.1,25,,181487,62.8,global_route.rst
 grt-2,11_global_route,33.2,0.0,6.2,5,,181443,62.8,global_route.rst
 drt-1,12_detail_route,,,,5,1487,181443,62.8,detail_route.rst
-drt-2,final,38.6,0.0,1.1,5,0,181443,62.8,detail_route.rst
+drt-2,12_detail_route,38.6,0.0,1.1,5,0,181443,62.8,detail_route.rst
+eco-1,final,38.6,0.0,1.1,5,0,181443,62.8,eco.rst
+eco-2,final,38.6,0.0,7.9,6,0,181999,62.9,eco.rst
+signoff-1,final,36.1,0.0,0.3,,0,181443,62.8,signoff_routed.rst
+signoff-2,final,36.1,0.0,7.7,,0,181999,62.9,signoff_routed.rst
 synth-1,synthesis,,,,,,156889,,synthesis.rst
 place-1,9_detail_place,-65.8,-227.7,1.8,,,,52.0,synthesis.rst
 place-2,9_detail_place,31.6,0.0,1.4,,,,60.1,synthesis.rst
 synth-2,synthesis,,,,,,99131,,synthesis.rst
+cut-cts,10_clock_tree,1.7,0.0,5.4,,,121659,62.9,cut_design.rst
+cut-grt,11_global_route,27.7,0.0,5.7,27,,123780,63.4,cut_design.rst
+cut-drt,12_detail_route,32.3,0.0,6.1,27,0,123780,63.4,cut_design.rst
+cut-final,final,32.3,0.0,6.1,27,0,123780,63.4,cut_design.rst
+cut-grt-2,11_global_route,,,,1,,120844,62.4,cut_design.rst
+cut-grt-3,11_global_route,,,,2,,120844,62.4,cut_design.rst
+cut-grt-4,11_global_route,47.2,0.0,5.9,0,,120925,62.4,cut_design.rst
+cut-final-2,final,47.9,0.0,3.7,0,0,120925,62.5,cut_design.rst
+signoff-3,final,46.5,0.0,2.9,0,0,120925,62.5,signoff_cut.rst
+signoff-4,final,41.7,0.0,-0.063,0,0,121865,62.7,signoff_make.rst
