@@ -76,7 +76,9 @@ set macro_pin_block_margin 0.012
 
 # Routed design
 set extraction_rules rcx_patterns.rules
-# Sign-off's extraction read hold 1 ps worse than the flow's own on the routed block.
-set eco_hold_margin 3
+# The ECO judges hold on its estimate from before its own detailed route. On the layout of signoff-4 one register
+# file data input stood at +3.4 ps there, +2.1 ps by the flow's extraction after the route and -0.063 ps by
+# sign-off's, so the margin covers that 3.5 ps with room to spare.
+set eco_hold_margin 8
 # Gaps beside SLVT cells take SLVT fillers, so each flavour has its own.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
