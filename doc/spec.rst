@@ -418,7 +418,9 @@ and the count table, and leaves at the south-east corner.
 Macros stay in R0 or MY, because their M4 pins lie on one vertical edge. Each has a 2 um halo, and its pin side a
 channel of at least 10 um, since a bank's 210 pins leave at a 0.144 um pitch and its inputs need room for hold buffers.
 The power grid has M1 and M2 rails, straps on M5 (5.4 um pitch) and M6 (5.4 um), short M7 straps (10.8 um) that
-join M6 to M8, and M8 and M9 straps of 1.6 um at a 7.2 um pitch that carry the supply across the block, with its
-supply pins on M9. The block is fed by micro-bumps whose VDD and VSS columns stand 21.6 um apart, each over an M9
-strap of its net. The macros' M4 supply stripes are strapped on M5. Each memory is taken as 3 mW for IR analysis, and
-the static drop stays within 3% of the supply on each rail.
+join M6 to M8, and M8 and M9 straps of 2.0 um at a 7.2 um pitch that carry the supply across the block, with its
+supply pins on M9. The block is fed by micro-bumps whose VDD and VSS columns stand 18.4 and 24.8 um apart in turn,
+each over an M9 strap of its net. Over each macro the grid is denser: M5 straps at 1.08 um take the macro's M4
+supply stripes, and M7 straps at 3.6 um lift its current from M6 to M8. The requirements take each memory as 3 mW
+for IR analysis; sign-off adds those 3 mW to the macro's own Liberty power, 8.5 mW in all. The static drop stays
+within 3% of the supply on each rail.

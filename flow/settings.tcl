@@ -70,7 +70,9 @@ set clock_balance_tolerance 10
 # bank to reach its pins, and by one at a twentieth. M6 has no pins, and the detailed router closed those edges
 # without a marker, so M6 keeps no reserve. With the denser M7 straps one M4 edge was full where east-west wires
 # cross the M5 strap pair at x = 120 um in the crowded media band. M4 has no cell pins, so it keeps a fifth.
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.15 M6 0.0 M7 0.15}
+# With the denser straps over the register files, the same edge was again one track over (21 of 21 used), where
+# the strap pair's via stacks from the M2 rails take M4 tracks; M4 now keeps 15%.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.0 M7 0.15}
 set macro_pin_block_layer M5
 set macro_pin_block_margin 0.012
 

@@ -136,8 +136,9 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # Supply bumps
-# The block is fed by micro-bumps at 43.2 um, two M9 strap pitches, with VDD and VSS columns interleaved 21.6 um
-# apart. Each bump stands over one strap of its net and feeds it at three points along the 16 um under its pad.
+# The block is fed by micro-bumps in columns 43.2 um apart, six M9 strap pitches, with the VDD and VSS columns
+# interleaved 18.4 and 24.8 um apart in turn, and rows 43.2 um apart. Each bump stands over one strap of its net and
+# feeds it at three points along the 16 um under its pad.
 [power]
 sources.VDD = [
     ["M9", 6.28, 5.00], ["M9", 6.28, 11.00], ["M9", 6.28, 17.00],
