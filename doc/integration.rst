@@ -60,6 +60,8 @@ gate, so capture cycles reach every flip-flop.
 Power
 -----
 
-Each memory macro is taken as 3 mW for IR analysis, and the static drop stays within 3% of the supply on each rail. The chip's
-own grid must feed the M9 pins at the bump pitch assumed in the sign-off configuration (``signoff/pce.toml``, ``[power]``), and
-its drop adds to the block's.
+The requirements take each memory macro as 3 mW for IR analysis, and the static drop stays within 3% of the supply on each
+rail. Sign-off adds those 3 mW to each macro's Liberty power, 8.5 mW a macro in all, so its drop figure is on the safe side of
+the requirement's. The M9 supply straps are 2.0 um wide at a 7.2 um pitch, VDD and VSS in turn. The chip's own grid must feed
+the M9 pins at the bump pitch assumed in the sign-off configuration (``signoff/pce.toml``, ``[power]``: columns 43.2 um
+apart, VDD and VSS columns interleaved, rows 43.2 um apart), and its drop adds to the block's.
