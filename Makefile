@@ -189,7 +189,7 @@ signoff: $(LAYOUT)/final.gds views
 	@failed=""; \
 	  signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) > $(FINAL_CHECKS)/signoff.log 2>&1; \
 	  verdict="$$(tail -n 1 $(FINAL_CHECKS)/signoff.log)"; echo "$$verdict"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed signoff"; \
+	  case "$$verdict" in "SIGNOFF PASS" | "SIGNOFF PASS "*) ;; *) failed="$$failed signoff" ;; esac; \
 	  for step in $(FINAL_STEPS); do \
 	    if $(MAKE) --no-print-directory CHECK_DEF=$(LAYOUT)/final.def CHECK_SPEF=$(LAYOUT)/13_eco.spef CHECKS=$(FINAL_CHECKS) \
 	      $$step > $(FINAL_CHECKS)/$$step.log 2>&1; then echo "pass $$step"; \

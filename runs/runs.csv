@@ -26,3 +26,4 @@ cut-final-2,final,47.9,0.0,3.7,0,0,120925,62.5,cut_design.rst
 signoff-3,final,46.5,0.0,2.9,0,0,120925,62.5,signoff_cut.rst
 signoff-4,final,41.7,0.0,-0.063,0,0,121865,62.7,signoff_make.rst
 grid-2,final,53.4,0.0,9.6,0,0,122803,62.8,grid.rst
+signoff-5,final,55.0,0.0,9.7,0,0,122803,62.8,signoff_final.rst
