@@ -4,59 +4,92 @@ The page recompression engine rebuilds a compressed 4 KB page whose new contents
 CXL memory-tiering controller, which carries two of them. It receives the old compressed page, expands it with four
 decode lanes into a banked page image, counts the page's repeated 32-bit words in a banked count table with hash
 chains, keeps up to 64 of them as the new dictionary, re-encodes every line with four encode lanes and streams the page
-out with a new size class. The block is one flat ASAP7 design at 1.0 GHz with 17 SRAM macros around a 4 x 8 lane
-crossbar.
+out with a new size class. The block is one flat ASAP7 design at 1.0 GHz with 17 register-file macros around a 4 x 8
+lane crossbar.
 
 ![Routed layout](doc/images/pce_routed.png)
 
-The routed block, 291.8 x 195.2 um, from the layout run recorded in [runs/detail_route.rst](runs/detail_route.rst):
-page banks in four facing pairs around the central crossbar channel, old dictionaries on the west, count-table banks
-on the east, the new dictionary in the south-east band, media pins on the south edge.
+The routed block, die 250.02 x 167.67 um, from the layout of sign-off run signoff-5 (commit 9af54c1): page banks in
+four facing pairs around the central crossbar channel, old dictionaries on the west, count-table banks on the east,
+the new dictionary in the south-east band, media pins on the south edge.
 
 ## Targets and results
 
-The block is **not signed off**. No whole `signoff` run has been made yet. The figures below name their source:
-*bench* is the sign-off bench check of commit 962a203; *synthesis* is synthesis alone at commit 962a203; *layout* is
-the flow's own timing of the routed design, made from the RTL before the size cuts (working tree between commits
-b480505 and 5847a06, 181,443 cells after the clock tree), with the flow's extraction, not sign-off's.
+The block is **signed off**: signoff-5, `make signoff` from a clean checkout of commit 9af54c1, gave
+`SIGNOFF PASS pce: 28 passed` and all seven of the project's own checks passed
+([runs/signoff_final.rst](runs/signoff_final.rst)). Commits after 9af54c1 change only documents, run records and
+the verdict test of the `make signoff` recipe. Every figure below comes from signoff-5; *own* marks the project's
+own scripts, run by the same `make signoff` on the same layout.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,000 ps, setup uncertainty 30 ps | setup WNS +38.6 ps, TNS 0 | layout |
-| Hold at FF | uncertainty 10 ps | WNS +1.1 ps | layout |
-| Control clock | 2,000 ps, uncertainty 60 ps | setup +184.6 ps, hold +14.2 ps (SS) | layout |
-| Router violations | 0 | 0 | layout |
-| Sustained rate at 4 lanes | 800 cycles a page | 688 (`bench_page_cycles`) | bench |
-| Page-bank read, any lane to any bank | at most 4 cycles | 4, exact, asserted in every run | bench |
-| Count-table lookup | at most 5 cycles | 5, exact, asserted in every run | bench |
-| Cells | about 50,000 | 100,411 at 4 lanes in the flow's synthesis (83,137 at 3 lanes) | synthesis, [runs/synthesis.rst](runs/synthesis.rst) |
-| Core clock at placement, cut design | about -50 ps allowed at placement | func clk WNS -23.9 ps, TNS -94.8 ps (8 endpoints), hold +1.3 ps, shift mode met | placement in CI, commit f011b92 |
-| SLVT share | at most 25% | 9.6% | placement in CI, commit f011b92 |
-| Starting utilization | 52% | 52.0%, core 247.9 x 165.5 um, die 250.0 x 167.7 um | placement in CI, commit f011b92 |
-| Static IR drop | at most 3% per rail | not run | |
-| DRC, LVS | no class beyond a stock block's | not run | |
-| Coverage | 90% lines and branches | passed | sign-off coverage check, commit 962a203 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 13 of 20 | sign-off mutants check, commit 962a203 |
+| Target | Limit | Measured (signoff-5) |
+|---|---|---|
+| Core clock, setup at SS, 5% OCV | 1,000 ps, uncertainty 30 ps | WNS +55.0 ps, TNS 0 (func); shift +7,701.8 ps, TNS 0 |
+| Setup at TT and FF | as above | +122.3 ps and +162.5 ps, TNS 0 |
+| Hold at SS, TT, FF | uncertainty 10 ps | +27.2, +15.2, +9.7 ps, TNS 0, both modes |
+| Control clock | 2,000 ps, uncertainty 60 ps | within the figures above (both clocks timed together) |
+| Port budgets (media 650 ps, descriptor 450 ps, AXI4-Lite 800 ps) | as stated | met, in the setup and hold figures |
+| Clock-pin slew at TT | 60 ps | 33.7 ps |
+| Port-register skew against the mean | 50 ps on clk, 100 ps on ctl_clk (func) | 8.6 ps |
+| Static IR drop, each register file at 3 mW added to its Liberty power | 3% per rail | VDD 1.78%, VSS 1.73% |
+| DRC | no class beyond a stock block's | pass, 89 of 442 windows |
+| LVS | clean | pass, register files as black boxes |
+| Routing | no open, short or marker | 0, 0, 0; global route without overflow |
+| Power at TT, workload run | none stated | 177.1 mW, 144.8 mW of it in the register files |
+| SLVT share | at most 25% of cells | 2.8% (own) |
+| Cells | about 50,000 (estimate) | 100,394 in synthesis, 122,803 placed and routed |
+| Utilization | 52% at the start | core sized for 52% from synthesis, 62.8% routed with scan, tree and repair (own) |
+| Sustained rate at 4 lanes | 800 cycles a page | 688 (`bench_page_cycles`) |
+| Page-bank read, any lane to any bank | at most 4 cycles | 4 for all 32 pairs, worst routed setup slack 450.9 ps (own) |
+| Count-table lookup | at most 5 cycles | 5, asserted in every bench run |
+| Coverage | 90% of lines and branches | 99.3% and 98.9% |
+| Mutants caught | 85%, 70% of control mutants | 90% (27 of 30), 85% (17 of 20) |
+| Scan | 16 chains, full scan | 16 of 16 chains shift on the final netlist, 31,388 flops (own) |
+| Four-state reset | no control output unknown | 12 of 12 outputs known (own) |
+| Equivalence, final netlist to RTL | equivalent | equivalent (sign-off's equiv and the own check) |
 
+The lane-to-bank table of the hand-off, every pair's routed worst slack and latency, is written by `make signoff`
+to `build/checks/final/timing/lane_bank.csv`; the table of signoff-5 is in
+[runs/lane_bank_signoff5.csv](runs/lane_bank_signoff5.csv). The block is flat, so there is no hierarchy to time flat.
+The SDC does not limit slew on clock paths (no `set_max_transition -clock_path`), so no own clock-slew script is
+needed; sign-off's clocks check reads the clock-pin slew above. The power grid and the hold margin that closed the
+last misses are in [runs/grid.rst](runs/grid.rst).
 
 ## Status
 
-Closed: the specification, interface and review table (`doc/`), the reference model and the top-level bench, whose
-eleven runs pass; the whole RTL at full size with 17 macros; the constraints of both modes; synthesis; the layout
-stages from floorplan to GDS, with scan swap and 16 stitched chains; the project's own checks (floorplan, SLVT share,
-four-state reset, scan shift, clock and lane-to-bank reports); CI.
+Closed: the specification, interface and review table (`doc/`); the reference model and the top-level bench; the whole
+RTL at full size with 17 macros; the constraints of both modes; synthesis; the layout stages from floorplan to GDS
+with scan swap and 16 stitched chains, clock trees built by script with the register-file clock pins on the register
+tree, global route without overflow, a scripted ECO stage and the hand-off views (`make views`); the project's own
+checks; `make signoff`; CI with coverage and mutants (16 of 16 steps passed at commit 9af54c1 in 16 min 51 s from a
+clean checkout); a whole sign-off run with SIGNOFF PASS. signoff/pending is empty.
 
-Open, each also in [signoff/pending](signoff/pending) where the sign-off command judges it:
+Open:
 
-- The mutants check misses by one mutant in each group. The survivors are in the packer's clock-gate enables, the
-  encode window's answer clear and the count-table forward select, and need directed bench cases.
-- The cell count is about twice the estimate at every lane count. Three lanes come nearest but leave no margin on the
-  rate.
-- The cut RTL has been placed but not yet routed, and no whole sign-off run (timing with sign-off's extraction at every
-  corner, power, IR drop, DRC, LVS, gate simulation, equivalence of the final netlist) has been made. The outline is
-  not frozen.
-- CI took 41 minutes from a clean checkout of commit cc32276 (16 steps passed), against an aim of 20 minutes ([runs/equivalence.rst](runs/equivalence.rst)).
+- The RTL freeze and its outline are proposed below and wait for the outline to join the locked targets.
+- make signoff has not been run end to end since its verdict test was corrected (signoff_final.rst).
+- The cell count is about twice the estimate of 50,000; the sign-off size check allows 150,000.
 
+### Known misses and weaknesses
+
+- Six mutants of sign-off's draw survive the bench (numbers from the mutants check of the last whole run), each
+  without a better test yet. Four are believed to change nothing that the ports can show, for the reason given,
+  which neither a proof nor a test confirms: 18 (one page bank's write clock inverted, which moves the write half a
+  cycle and shows only to a read of the same row in the next cycle), 26 (the count's saturation value; the
+  specification sends a word to the dictionary only when its count crosses 2), 94 and 95 (a line-size table entry's
+  clock gate left shut during reset, which shows only if an entry is read before its line's size arrives). For 23
+  (one merge bit of the encode window stuck at 0) and 91 (the narrow-word shift of slot 14 in decode lane 1) no bench
+  case yet reaches the difference, and whether any input does is not known.
+- The register files have typical-only timing and no layout: their timing, power and the drop at them are estimates,
+  and DRC and LVS take them as black boxes. The drc check ran on a sample of 89 of the die's 442 windows.
+- Equivalence and the rtl check compare with scan_en = 0 and test_mode = 0; the scan chains are checked by the own
+  scan shift simulation.
+
+## RTL freeze
+
+Proposed for the RTL as it stands since commit 962a203 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), signed off in
+signoff-5, with the outline that 52% utilization gave: die 250.02 x 167.67 um (die_area_um2 41,921),
+core 247.86 x 165.51 um (core_area_um2 41,023). After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Layout of the repository
 
@@ -88,7 +121,9 @@ committed.
 | `make place` | floorplan, macros, pins, power grid, taps, scan swap, global placement, scan stitching, detailed placement |
 | `make timing-place` | timing at placement, both modes |
 | `make route`, `make gds` | clock tree, global and detailed routing, ECO, fill, and the GDS |
-| `make signoff` | the whole sign-off run and the project's own checks on the routed design |
+| `make views` | hand-off views: LEF, netlist, SDC by mode, and Liberty and SPEF for each corner |
+| `make signoff` | the whole flow to GDS and views, the whole sign-off run, then the project's own checks on the final layout; figures in `build/checks/final/figures.txt` |
+| `make readme-picture` | the picture above, from the routed layout |
 | `make check-floorplan` | floorplan and scan rules of the placed design |
 | `make lanes` | short bench runs at 3, 5 and 6 lanes |
-| `bash .ci/run` | the CI checks, which are the test command of this repository |
+| `bash .ci/run` | the CI checks, which are the test command of this repository (about 17 minutes) |
