@@ -81,3 +81,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_page_cycles"
 max = 800
+
+# Outline frozen with the RTL: die 250.02 x 167.67 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41921
