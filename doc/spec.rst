@@ -387,6 +387,84 @@ is a scan flip-flop with a synchronous reset. Clock gates are the ICG cell behin
 is ``scan_en | test_mode``, so that every gate is open in test mode. There are 16 chains, stitched by placement, each
 within one clock domain. Chain 15 holds the control domain, so no chain needs a lockup latch.
 
+Planned size
+------------
+
+The requirements estimate about 50,000 cells. At four lanes the engine synthesizes to about twice that. The table
+gives the synthesis of the frozen RTL (commit 962a203) at the slow corner, as used by sign-off run signoff-5, counted
+by ``scripts/cells_by_unit.py``. Registers are counted by their instance names. The other cells carry no unit in their
+names, so each is counted with the unit whose named cells it connects to, through nets of up to 200 loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Inverters
+   * - encode lanes (4)
+     - 44,903
+     - 14,692
+     - 5,424
+   * - decode lanes (4)
+     - 13,312
+     - 4,604
+     - 2,806
+   * - count-table banks (4)
+     - 10,189
+     - 2,424
+     - 1,478
+   * - dictionary unit
+     - 7,408
+     - 1,396
+     - 1,351
+   * - packer
+     - 7,148
+     - 2,850
+     - 949
+   * - receive unit
+     - 5,116
+     - 1,965
+     - 1,215
+   * - lane crossbar
+     - 3,572
+     - 948
+     - 54
+   * - page control
+     - 2,890
+     - 672
+     - 820
+   * - page-bank wrappers (8)
+     - 1,912
+     - 640
+     - 640
+   * - media output stage
+     - 1,713
+     - 519
+     - 410
+   * - lane ports (4)
+     - 1,707
+     - 544
+     - 396
+   * - control registers, count-table crossbar, schedule, reset stages
+     - 540
+     - 134
+     - 164
+   * - all, with the 17 macros
+     - 100,411
+     - 31,388
+     - 15,707
+
+Two things account for most of the difference from the estimate. Line and slot buffers hold about 14,300 of the
+31,388 registers: two 512-bit line buffers and the line packer's granules in each encode lane, two 512-bit slot
+registers in each decode lane, three line buffers in the packer and the line register of the receive unit. They
+scale with the lane count, and three lanes would leave under 1% of margin on the 800-cycle page (793 cycles
+measured, runs/synthesis.rst). The second is that ASAP7's scan flip-flops have only an inverted output, so
+a register whose output is wanted in its own polarity needs an inverter beside it. Synthesis gives 15,707
+inverters, and 9,451 of them take a register's inverted output directly.
+Layout adds the clock trees, hold buffers, repair buffers and scan stitching, which took the count to 122,803 in
+signoff-5. ``LANES`` stays 4, because it gives the 17 macros of the requirements and the rate margin above.
+
 Floorplan
 ---------
 

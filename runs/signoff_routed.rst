@@ -1,9 +1,9 @@
 Sign-off checks on the routed block
 ===================================
 
-The routed block has 181,999 cells, over the size at which a whole sign-off run fits in memory on this machine, so
-its checks were run in groups, one configuration and one output folder each, on the final DEF and GDS of eco-2
-(eco.rst). Each group printed SIGNOFF PARTIAL, as any run with --only does.
+The routed block has 181,999 cells. Its checks were run in groups, one configuration and one output folder each,
+on the final DEF and GDS of eco-2 (eco.rst), so that each group's time and peak memory could be read alone; no whole
+run was made at this size. Each group printed SIGNOFF PARTIAL, as any run with --only does.
 
 =========================================== ========= ======== ============
 Checks                                      Verdict   Time     Peak memory

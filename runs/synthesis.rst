@@ -17,10 +17,12 @@ dictionary unit                  5,050      1,260
 
 The encode lane held four 512-bit line buffers and a window that took two words a cycle with a comparator for each
 word and entry. The packer kept a line buffer for each lane port and a 768-bit shift stage, and the decode lane three
-line registers. Sign-off on this machine ran out of memory at 150,000 cells in earlier ASAP7 work, so the units were
-cut before the outline is frozen: two line buffers and a one-word window input in the encode lane, three line buffers
-and rotated line writes in the packer, a 16-granule line register in the receive unit, and two line registers in the
-decode lane. No function was removed.
+line registers. The layout of that netlist grew to 181,999 cells, and its sign-off had to be run in groups, of which
+power and ir did not end (signoff_routed.rst). No run of this project measured the memory of a whole sign-off run at
+that size, so memory is not the recorded reason. The units were cut before the outline is frozen to bring the count
+toward the estimate: two line buffers and a one-word window input in the encode lane, three line buffers and rotated
+line writes in the packer, a 16-granule line register in the receive unit, and two line registers in the decode lane.
+No function was removed.
 
 Cell count of the whole engine by lane count, after the cuts (commit 962a203, synthesis alone at SS, LVT and SLVT,
 1,000 ps):
@@ -35,9 +37,10 @@ LANES   Cells      Registers  Area um2   Workload page_cycles (limit 800)
 ======= ========== ========== ========== ===================================
 
 Three lanes come nearest to 50,000 cells, but their sustained rate of 793 cycles leaves under 1% against the
-800-cycle requirement, so the design stays at four lanes for now. No lane count reaches 50,000, and the figure is
-reported as it is. About one cell in four is an inverter, because the flip-flops that have a scan twin have only an
-inverted output and every register keeps its polarity.
+800-cycle requirement, so the design stays at four lanes, frozen so. No lane count reaches 50,000, and the figure is
+reported as it is. In the synthesis used by signoff-5, 15,707 of the 100,411 cells are inverters, and 9,451 of them take a
+register's inverted output directly, because the flip-flops that have a scan twin have only an inverted output
+(counted by ``scripts/cells_by_unit.py`` and a reading of the netlist; the plan's size table is in the specification).
 
 The page_cycles figures at 3, 5 and 6 lanes come from workload runs of the top-level bench built with the define
 PCE_LANES, made while the encode lane was cut and before the packer's last change. The figure at four lanes is from the
