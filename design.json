@@ -70,7 +70,8 @@
    "+test=directed",
    "+test=stall",
    "+test=lanes_short",
-   "+test=dictionary"
+   "+test=dictionary",
+   "+test=corners"
   ]
  },
  "spec": "doc/spec.rst",

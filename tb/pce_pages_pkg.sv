@@ -20,7 +20,10 @@ package pce_pages_pkg;
     PAGE_BANK_PAIRS,
     PAGE_NEAR_PAIRS,
     PAGE_LATE_LOOKUPS,
-    PAGE_LAST_RETRY
+    PAGE_LAST_RETRY,
+    PAGE_SATURATED,
+    PAGE_NARROW_FIRST,
+    PAGE_LANE_REPEATS
   } page_kind_t;
 
   localparam word_t FLOAT_ONE = 32'h3F80_0000;
@@ -42,6 +45,9 @@ package pce_pages_pkg;
       PAGE_NEAR_PAIRS: return "words twice a few words apart";
       PAGE_LATE_LOOKUPS: return "lookups of one bank at line ends";
       PAGE_LAST_RETRY: return "a retry as each lane's last probe";
+      PAGE_SATURATED: return "two words of one bank past the count limit";
+      PAGE_NARROW_FIRST: return "narrow word 15 before long payloads";
+      PAGE_LANE_REPEATS: return "lookups repeated in a lane's next lines";
       default: return "mixed lines";
     endcase
   endfunction
@@ -324,6 +330,49 @@ package pce_pages_pkg;
             page[16*k] = first;
             page[16*(4 + k)] = second;
             page[16*(60 + k) + below(16)] = second;
+          end
+        end
+
+        // Two wide words of count-table bank 0 fill the page, 700 and 300 times, so both counts pass 255 and
+        // saturate. The last 24 words are narrow.
+        PAGE_SATURATED: begin
+          word_t first;
+          word_t second;
+          first = word_in_bucket({7'(below(64)), 2'b00});
+          second = word_in_bucket({7'(64 + below(64)), 2'b00});
+          for (int k = 0; k < 1024; k++) page[k] = (k < 700) ? first : (k < 1000) ? second : narrow_word();
+          shuffle(page);
+        end
+
+        // Word 15 of every line is narrow, and so the first one decoded. Below it the lines take turns: 13 raw words
+        // and two narrow ones (15 granules), a repeated word among narrow and zero words, and half raw, half narrow.
+        PAGE_NARROW_FIRST: begin
+          word_t common;
+          common = wide_word();
+          for (int i = 0; i < 64; i++) begin
+            page[16*i + 15] = narrow_word();
+            for (int j = 0; j < 15; j++) begin
+              case (i % 3)
+                0: page[16*i + j] = (j == 4 || j == 11) ? narrow_word() : wide_word();
+                1: page[16*i + j] = (j % 3 == 0) ? common : (j % 3 == 1) ? narrow_word() : 32'd0;
+                default: page[16*i + j] = (j % 2 == 0) ? wide_word() : narrow_word();
+              endcase
+            end
+          end
+        end
+
+        // At four lanes, lines 0, 4, 8 and 12 of lane 0 hold the same 14 words of count-table bank 0 in turned
+        // orders, and the other lanes' lines hold them once more each. Encode lookups of bank 0 are answered one
+        // every 4 cycles, so a word of the next line lands on a window entry that still waits for its answer.
+        PAGE_LANE_REPEATS: begin
+          word_t words[64];
+          bank_words(words);
+          for (int i = 0; i < 64; i++) begin
+            for (int j = 0; j < 14; j++) begin
+              if (i % 4 == 0 && i < 16) page[16*i + j] = words[(j + 3 * (i / 4)) % 14];
+              else if (i == 1 || i == 2 || i == 3) page[16*i + j] = words[j];
+            end
+            page[16*i + 14] = narrow_word();
           end
         end
 

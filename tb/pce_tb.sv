@@ -2297,6 +2297,48 @@ module pce_tb;
     finish_test();
   endtask
 
+  // Counts past their limit, a narrow first word before long payloads, lookups that a lane's next lines share, and
+  // a core reset with both page slots taken, followed by pages in both slots again
+  task automatic test_corners();
+    int ids[$];
+    int sent;
+    int waiting;
+    longint first;
+    cycle_limit = 16000;
+    start_up(0);
+
+    ids.push_back(queue_new(PAGE_SATURATED));
+    ids.push_back(queue_new(PAGE_NARROW_FIRST));
+    ids.push_back(queue_new(PAGE_NARROW_FIRST, STYLE_MIXED));
+    ids.push_back(queue_new(PAGE_LANE_REPEATS));
+    require(expect_dict[ids[0]] == 2, "two saturated words as the whole dictionary");
+    require(expect_dict[ids[3]] == 14, "14 shared lookups as the whole dictionary");
+    wait_drained();
+
+    // Reset while one page is sent and the next one is in its passes
+    sent = queue_new(PAGE_COMPRESSIBLE);
+    waiting = queue_new(PAGE_MIXED);
+    wait_output_beats(sent, 3);
+    require(out_id == sent && accept_edge[waiting] >= 0, "core reset with both page slots taken");
+    desc_hold = 1;
+    first = edge_count + 2;
+    core_reset_first = first;
+    core_reset_length = 4;
+    while (edge_count < first) tick();
+    job_queue.delete();
+    while (edge_count < first + 5) tick();
+    desc_hold = 0;
+    ids.push_back(queue_new(PAGE_LANE_REPEATS));
+    ids.push_back(queue_new(PAGE_SATURATED));
+    ids.push_back(queue_new(PAGE_NARROW_FIRST));
+    wait_drained();
+
+    foreach (ids[k]) begin
+      require(cpl_value[ids[k]][47:44] == STATUS_DONE, $sformatf("%s done", page_name(ids[k])));
+    end
+    finish_test();
+  endtask
+
   // One process for each test
   function automatic bit test_is(string name);
     string given;
@@ -2316,12 +2358,13 @@ module pce_tb;
   initial if (test_is("stall")) test_stall();
   initial if (test_is("lanes_short")) test_lanes_short();
   initial if (test_is("dictionary")) test_dictionary();
+  initial if (test_is("corners")) test_corners();
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     if (!(test_is("workload") || test_is("random") || test_is("gaps") || test_is("notify") || test_is("malformed") ||
           test_is("reset") || test_is("registers") || test_is("directed") || test_is("stall") ||
-          test_is("lanes_short") || test_is("dictionary"))) begin
+          test_is("lanes_short") || test_is("dictionary") || test_is("corners"))) begin
       $display("BENCH FAIL: unknown test %s", test_name);
       $finish;
     end
