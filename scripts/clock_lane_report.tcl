@@ -3,7 +3,9 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
+# One corner a session, the slow one unless REPORT_LIB_FILES names another
+set libraries [expr {[info exists ::env(REPORT_LIB_FILES)] ? $::env(REPORT_LIB_FILES) : $::env(LIB_FILES)}]
+foreach lib $libraries {
     read_liberty $lib
 }
 read_def $::env(REPORT_DEF)
