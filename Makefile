@@ -141,6 +141,62 @@ $(VIEWS)/%/pce.lib $(VIEWS)/%/pce.spef: $(KEYS)/timing_view.key
 	  FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
 	  $(call pnr_command,$(VIEWS)/$*,$(NETLIST),$(VIEW_SDC),flow/16_timing_view.tcl)
 
+# Agreement of the views: abstract against the final layout, timing models against the netlist, and a timing session
+# of each mode with every corner's parasitics. The sessions run side by side, two threads each.
+VIEW_MODES := func shift
+VIEW_DEF := $(LAYOUT)/final.def
+check_views = (mkdir -p $(2) && pids="" && for part in files $(VIEW_MODES); do mkdir -p $(2)/$$part; \
+    VIEWS_DIR=$(1) VIEW_DEF=$(3) VIEW_PART=$$part VIEW_SCRATCH=$(2)/$$part VIEW_CORNERS="$(VIEW_CORNERS)" \
+    FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+    $(call open_timing_command,scripts/check_views.tcl) > $(2)/$$part.log 2>&1 & pids="$$pids $$!"; done; \
+  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+  for part in files $(VIEW_MODES); do grep '^pass\|^FAIL\|^note' $(2)/$$part.log; \
+    grep -q '^[0-9]* passed, [0-9]* failed$$' $(2)/$$part.log || { echo "FAIL $$part: no result, see $(2)/$$part.log"; status=1; }; done; \
+  cat $(addprefix $(2)/,$(addsuffix .log,files $(VIEW_MODES))) | awk '/^[0-9]+ passed, [0-9]+ failed$$/ {passed += $$1; failed += $$3} END {print passed " passed, " failed " failed"}'; \
+  [ $$status -eq 0 ])
+
+.PHONY: check-views check-views-bad
+check-views check-views-bad: OPEN_THREADS := 2
+
+check-views: scripts/check_views.tcl
+	@$(call check_views,$(VIEWS),$(CHECKS)/views,$(VIEW_DEF))
+
+# Copies of the views with one fault each must fail, on each of them
+check-views-bad: scripts/check_views.tcl tests/cases/views_bad.tcl
+	@rm -rf $(CHECKS)/views_bad && mkdir -p $(CHECKS)/views_bad
+	@tclsh tests/cases/views_bad.tcl $(VIEWS) $(CHECKS)/views_bad/views "$(VIEW_CORNERS)" > $(CHECKS)/views_bad/case.log 2>&1 \
+	  || { cat $(CHECKS)/views_bad/case.log; exit 1; }
+	@if $(call check_views,$(CHECKS)/views_bad/views,$(CHECKS)/views_bad/check,$(VIEW_DEF)) > $(CHECKS)/views_bad/check.log 2>&1; then \
+	  echo "view check passed faulty views"; exit 1; fi
+	@for rule in $$(cat $(CHECKS)/views_bad/views/expected); do \
+	  grep -qF "FAIL $$rule:" $(CHECKS)/views_bad/check.log || { echo "view check missed $$rule"; exit 1; }; done
+	@grep '^FAIL\|passed, ' $(CHECKS)/views_bad/check.log
+
+# Pin order of every edge, generated from the layout, against the committed document
+PIN_ORDER_DOC := doc/pin_order.rst
+
+.PHONY: pin-order pin-order-bad
+pin-order: $(CHECK_DEF) scripts/pin_order.tcl
+	@mkdir -p $(CHECKS)/pin_order
+	@tclsh scripts/pin_order.tcl $(CHECK_DEF) $(CHECKS)/pin_order/pin_order.rst
+	@if diff -u $(PIN_ORDER_DOC) $(CHECKS)/pin_order/pin_order.rst > $(CHECKS)/pin_order/diff.txt; then \
+	  echo "pass pin_order_document: $(PIN_ORDER_DOC) is the layout's pin order"; \
+	else echo "FAIL pin_order_document: $(PIN_ORDER_DOC) differs from the layout's pin order"; head -n 20 $(CHECKS)/pin_order/diff.txt; exit 1; fi
+
+# A document with two rows swapped must fail, and so must a layout with two media input bits swapped
+pin-order-bad: $(CHECK_DEF) tests/cases/pin_order_bad.tcl
+	@mkdir -p $(CHECKS)/pin_order_bad
+	@tclsh tests/cases/pin_order_bad.tcl $(PIN_ORDER_DOC) $(CHECKS)/pin_order_bad/pin_order.rst \
+	  $(CHECK_DEF) $(CHECKS)/pin_order_bad/swapped.def
+	@if tclsh scripts/pin_order.tcl $(CHECKS)/pin_order_bad/swapped.def $(CHECKS)/pin_order_bad/swapped.rst \
+	  > $(CHECKS)/pin_order_bad/order.log 2>&1; then echo "pin order passed swapped media bits"; exit 1; fi
+	@grep '^FAIL media_in_order:' $(CHECKS)/pin_order_bad/order.log || { cat $(CHECKS)/pin_order_bad/order.log; exit 1; }
+	@if $(MAKE) --no-print-directory pin-order PIN_ORDER_DOC=$(CHECKS)/pin_order_bad/pin_order.rst \
+	  CHECKS=$(CHECKS)/pin_order_bad > $(CHECKS)/pin_order_bad/check.log 2>&1; then \
+	  echo "pin order check passed a document with two rows swapped"; exit 1; fi
+	@grep -q '^FAIL pin_order_document:' $(CHECKS)/pin_order_bad/check.log || { cat $(CHECKS)/pin_order_bad/check.log; exit 1; }
+	@grep '^FAIL\|^[-+]``' $(CHECKS)/pin_order_bad/check.log
+
 # Timing of the final layout in each mode, on its own extraction
 .PHONY: timing-routed
 timing-routed: $(LAYOUT)/final.def flow/report_routed.tcl
@@ -172,14 +228,20 @@ $(LAYOUT)/routed.png: $(LAYOUT)/final.def flow/picture_routed.tcl
 readme-picture: $(LAYOUT)/routed.png
 	convert $< -resize 1000x -colors 128 PNG8:doc/images/pce_routed.png
 
+# Floorplan picture of the README, from the final DEF: macros by group, units, pins and top straps
+.PHONY: floorplan-picture
+floorplan-picture: $(LAYOUT)/final.def flow/picture_floorplan.py
+	@echo picture; $(layout_views) PICTURE_DEF=$< PICTURE_PNG=doc/images/pce_floorplan.png python3 flow/picture_floorplan.py
+
 # Sign-off
-# A whole run needs about 40 GB at 110,000 cells, so only one runs at a time.
+# One whole run at a time on this machine, since the checks of each run share its memory.
 SIGNOFF_CONFIG := signoff/pce.toml
 
 # make signoff runs the whole command on the final layout, then the project's own checks on that layout. Every
 # step runs even after one has failed, and the figures are gathered in build/checks/final/figures.txt.
 FINAL_CHECKS := build/checks/final
-FINAL_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table equivalence
+FINAL_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table worst-paths \
+  equivalence check-views pin-order
 SIGNOFF_THREADS := 4
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS :=
@@ -196,7 +258,8 @@ signoff: $(LAYOUT)/final.gds views
 	    else echo "FAIL $$step: see $(FINAL_CHECKS)/$$step.log"; failed="$$failed $$step"; fi; done; \
 	  { echo "signoff: $$verdict"; grep -h '^figures:' $(FINAL_CHECKS)/signoff.log; \
 	    grep -h '^pass\|^FAIL\|passed, \|Verdict' $(addprefix $(FINAL_CHECKS)/,$(addsuffix .log,$(FINAL_STEPS))); \
-	    cat $(LAYOUT)/final_summary.txt $(FINAL_CHECKS)/timing/clocks.txt $(FINAL_CHECKS)/timing/lane_bank.csv; \
+	    cat $(LAYOUT)/final_summary.txt $(FINAL_CHECKS)/timing/clocks.txt $(FINAL_CHECKS)/timing/lane_bank.csv \
+	      $(FINAL_CHECKS)/timing/paths.txt; \
 	  } > $(FINAL_CHECKS)/figures.txt 2>&1; \
 	  echo "figures in $(FINAL_CHECKS)/figures.txt"; \
 	  if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
@@ -303,12 +366,64 @@ clock-report: $(CHECKS)/timing/clocks.txt
 lane-bank-table: $(CHECKS)/timing/lane_bank.csv
 	@cat $<
 
+# The table takes setup from the slow corner and hold from the fast one, each from a session of its own.
 $(CHECKS)/timing/clocks.txt $(CHECKS)/timing/lane_bank.csv &: $(CHECK_DEF) $(FUNC_SDC) scripts/clock_lane_report.tcl
 	@mkdir -p $(CHECKS)/timing
-	@REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(CHECK_SPEF) \
-	  REPORT_CLOCKS=$(CHECKS)/timing/clocks.txt REPORT_LANES=$(CHECKS)/timing/lane_bank.csv \
-	  $(call open_timing_command,scripts/clock_lane_report.tcl) > $(CHECKS)/timing/report.log 2>&1 \
-	  || { rm -f $(CHECKS)/timing/clocks.txt; grep '^FAIL\|rror' $(CHECKS)/timing/report.log; exit 1; }
+	@rm -f $(CHECKS)/timing/clocks.txt
+	@(REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(CHECK_SPEF) \
+	  REPORT_CLOCKS=$(CHECKS)/timing/clocks_slow.txt REPORT_LANES=$(CHECKS)/timing/lane_bank_slow.csv \
+	  $(call open_timing_command,scripts/clock_lane_report.tcl) > $(CHECKS)/timing/report.log 2>&1) & slow=$$!; \
+	  (REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(CHECK_SPEF) REPORT_LIB_FILES="$(FAST_LIB_FILES)" \
+	  REPORT_CLOCKS=$(CHECKS)/timing/clocks_fast.txt REPORT_LANES=$(CHECKS)/timing/lane_bank_fast.csv \
+	  $(call open_timing_command,scripts/clock_lane_report.tcl) > $(CHECKS)/timing/report_fast.log 2>&1) & fast=$$!; \
+	  wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; \
+	  [ $$slow_status -eq 0 ] || { grep '^FAIL\|rror' $(CHECKS)/timing/report.log; exit 1; }; \
+	  [ $$fast_status -eq 0 ] || { grep '^FAIL\|rror' $(CHECKS)/timing/report_fast.log; exit 1; }
+	@paste -d , $(CHECKS)/timing/lane_bank_slow.csv $(CHECKS)/timing/lane_bank_fast.csv | awk -F , ' \
+	  NR == 1 { print "lane,bank,request_setup_ss_ps,crossbar_setup_ss_ps,address_setup_ss_ps,return_setup_ss_ps,worst_setup_ss_ps,worst_hold_ff_ps,latency_cycles"; next } \
+	  $$1 != $$10 || $$2 != $$11 || $$9 != $$18 { bad = 1; print "FAIL lane table: lane " $$1 ", bank " $$2 " differs between the corners" } \
+	  { print $$1 "," $$2 "," $$3 "," $$4 "," $$5 "," $$6 "," $$7 "," $$17 "," $$9 } \
+	  END { if (NR != 33) { bad = 1; print "FAIL lane table: " NR - 1 " of 32 pairs" } exit bad }' > $(CHECKS)/timing/lane_bank.csv \
+	  || { grep '^FAIL' $(CHECKS)/timing/lane_bank.csv; exit 1; }
+	@cp $(CHECKS)/timing/clocks_slow.txt $(CHECKS)/timing/clocks.txt
+
+# Worst paths of the sign-off run: setup at the slow corner, hold at the fast one, one corner per session
+# The run's files are taken by wildcard, so that a missing one reaches the script, which fails on it by name.
+SIGNOFF_RUN := build/signoff/pce
+PATHS_INPUTS = $(wildcard $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/parasitics/SS.spef \
+  $(SIGNOFF_RUN)/parasitics/FF.spef $(SIGNOFF_RUN)/report.json)
+worst_paths = PATHS_CORNER=$(1) PATHS_SIDE=$(2) PATHS_LIBS="$(3)" PATHS_SPEF=$(4) PATHS_FIGURES=$(5) PATHS_OUT=$(6) \
+  PATHS_LAYOUT=$(SIGNOFF_RUN)/layout/final.odb PATHS_SDC=$(FUNC_SDC) \
+  $(call open_timing_command,scripts/worst_paths.tcl) > $(basename $(6)).log 2>&1
+paths_failed = { grep -h '^FAIL' $(1) $(basename $(1)).log | sort -u; exit 1; }
+
+.PHONY: worst-paths worst-paths-bad
+
+worst-paths: $(CHECKS)/timing/paths.txt
+	@cat $<
+
+$(CHECKS)/timing/paths.txt: $(PATHS_INPUTS) $(FUNC_SDC) scripts/worst_paths.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@($(call worst_paths,SS,setup,$(SS_LIBS) $(MACRO_LIBS),$(SIGNOFF_RUN)/parasitics/SS.spef,$(SIGNOFF_RUN)/report.json,$(@D)/paths_SS.txt)) & slow=$$!; \
+	  ($(call worst_paths,FF,hold,$(FF_LIBS) $(MACRO_LIBS),$(SIGNOFF_RUN)/parasitics/FF.spef,$(SIGNOFF_RUN)/report.json,$(@D)/paths_FF.txt)) & fast=$$!; \
+	  wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; \
+	  [ $$slow_status -eq 0 ] || $(call paths_failed,$(@D)/paths_SS.txt); \
+	  [ $$fast_status -eq 0 ] || $(call paths_failed,$(@D)/paths_FF.txt)
+	@cat $(@D)/paths_SS.txt $(@D)/paths_FF.txt > $@
+
+# The same script must fail on a missing SPEF, and on sign-off figures that disagree with the timing by 1 ps
+worst-paths-bad: $(PATHS_INPUTS) $(FUNC_SDC) scripts/worst_paths.tcl tests/cases/worst_paths_bad.tcl
+	@mkdir -p $(CHECKS)/paths_bad
+	@if $(call worst_paths,SS,setup,$(SS_LIBS) $(MACRO_LIBS),$(CHECKS)/paths_bad/missing.spef,$(SIGNOFF_RUN)/report.json,$(CHECKS)/paths_bad/missing_spef.txt); then \
+	  echo "worst paths passed without a SPEF"; exit 1; fi
+	@grep -q '^FAIL input: .*missing.spef is missing' $(CHECKS)/paths_bad/missing_spef.txt || { echo "worst paths missed the SPEF"; exit 1; }
+	@tclsh tests/cases/worst_paths_bad.tcl $(SIGNOFF_RUN)/report.json $(CHECKS)/paths_bad/report.json
+	@if $(call worst_paths,SS,setup,$(SS_LIBS) $(MACRO_LIBS),$(SIGNOFF_RUN)/parasitics/SS.spef,$(CHECKS)/paths_bad/report.json,$(CHECKS)/paths_bad/figure.txt); then \
+	  echo "worst paths passed a sign-off figure 1 ps away"; exit 1; fi
+	@grep -q '^FAIL func setup at SS, worst of all: .* differs from sign-off' $(CHECKS)/paths_bad/figure.txt \
+	  || { echo "worst paths missed the sign-off figure"; exit 1; }
+	@grep -h '^FAIL' $(CHECKS)/paths_bad/missing_spef.txt $(CHECKS)/paths_bad/figure.txt
 
 # Equivalence of the placed netlist with the RTL, which passes only on a proof
 equivalence: $(CHECK_DEF)
