@@ -70,8 +70,7 @@
    "+test=directed",
    "+test=stall",
    "+test=lanes_short",
-   "+test=dictionary",
-   "+test=corners"
+   "+test=dictionary"
   ]
  },
  "spec": "doc/spec.rst",

@@ -2273,7 +2273,7 @@ module pce_tb;
   task automatic test_dictionary();
     int kinds[7];
     int ids[$];
-    cycle_limit = 12000;
+    cycle_limit = 28000;
     start_up(0);
     kinds = '{PAGE_BANK_PAIRS, PAGE_NEAR_PAIRS, PAGE_LATE_LOOKUPS, PAGE_LAST_RETRY, PAGE_BANK_PAIRS, PAGE_NEAR_PAIRS,
               PAGE_LATE_LOOKUPS};
@@ -2294,18 +2294,17 @@ module pce_tb;
       if (page_kind[id] == PAGE_LATE_LOOKUPS) require(!cpl_value[id][30], $sformatf("%s without encode cap",
                                                                                    page_name(id)));
     end
+    corner_cases();
     finish_test();
   endtask
 
   // Counts past their limit, a narrow first word before long payloads, lookups that a lane's next lines share, and
   // a core reset with both page slots taken, followed by pages in both slots again
-  task automatic test_corners();
+  task automatic corner_cases();
     int ids[$];
     int sent;
     int waiting;
     longint first;
-    cycle_limit = 16000;
-    start_up(0);
 
     ids.push_back(queue_new(PAGE_SATURATED));
     ids.push_back(queue_new(PAGE_NARROW_FIRST));
@@ -2336,7 +2335,6 @@ module pce_tb;
     foreach (ids[k]) begin
       require(cpl_value[ids[k]][47:44] == STATUS_DONE, $sformatf("%s done", page_name(ids[k])));
     end
-    finish_test();
   endtask
 
   // One process for each test
@@ -2358,13 +2356,12 @@ module pce_tb;
   initial if (test_is("stall")) test_stall();
   initial if (test_is("lanes_short")) test_lanes_short();
   initial if (test_is("dictionary")) test_dictionary();
-  initial if (test_is("corners")) test_corners();
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     if (!(test_is("workload") || test_is("random") || test_is("gaps") || test_is("notify") || test_is("malformed") ||
           test_is("reset") || test_is("registers") || test_is("directed") || test_is("stall") ||
-          test_is("lanes_short") || test_is("dictionary") || test_is("corners"))) begin
+          test_is("lanes_short") || test_is("dictionary"))) begin
       $display("BENCH FAIL: unknown test %s", test_name);
       $finish;
     end
