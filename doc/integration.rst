@@ -1,67 +1,268 @@
 Integration notes
 =================
 
-The controller carries two instances of ``pce``. Each is a hard block with its own supply pins on M9 and signal pins on
-M3 to M7, and it is placed as delivered, in R0 or MY. This note lists what the chip needs from its surroundings and what
-the hand-off contains. The ports and registers are specified in ``doc/interface.rst``.
+The page recompression engine (``pce``) is a hard block of the memory-tiering controller. It is one flat ASAP7 layout
+with 17 register-file macros, clocked by the 1.0 GHz core clock ``clk`` and the 500 MHz control clock ``ctl_clk``.
+Compressed pages enter on a 256-bit media input port and leave on a media output port beside it, both on the south
+edge. Descriptors, completions and write notifies use the west edge, and the AXI4-Lite register port the north edge.
+The controller carries two instances. This note gives what the chip must provide at the block's pins and what the
+hand-off contains. Behaviour at the ports and registers is specified in ``doc/interface.rst``.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-``make handoff`` writes every view into ``build/handoff/``:
+The outline was fixed at the RTL freeze (``runs/rtl_freeze.rst``). It is a rectangle with its long edge south, and the
+core sits 1.08 um inside the die on every side.
 
-.. list-table::
-   :header-rows: 1
+====== ==================
+Figure Value
+====== ==================
+die    250.02 x 167.67 um
+core   247.86 x 165.51 um
+====== ==================
 
-   * - View
-     - File
-   * - layout
-     - ``pce.gds``
-   * - abstract
-     - ``pce.lef``
-   * - timing views, one per corner
-     - ``pce_SS.lib``, ``pce_TT.lib``, ``pce_FF.lib``
-   * - scan-inserted netlist
-     - ``pce.v``
-   * - parasitics
-     - ``pce_SS.spef``, ``pce_FF.spef``
-   * - constraints by mode
-     - ``pce_func.sdc``, ``pce_shift.sdc``
-   * - south-edge pin order
-     - ``pce_south_pins.txt``, one pin a line, west to east
-   * - lane-to-bank table
-     - ``pce_lane_bank.csv``, routed worst slack and latency in cycles for each lane and page bank
+``flow/3_pins.tcl`` places the signal pins on M5 on the south and north edges and on M4 on the west and east edges:
 
-Clocks and resets
------------------
+===== ===== ============================================ ============================================================
+Edge  Layer Ports                                        Placement
+===== ===== ============================================ ============================================================
+south M5    ``media_in_data``, ``media_in_valid``,       west half, data bits in order from west to east (bit 0
+            ``media_in_last``, ``media_in_ready``        westmost), the three handshakes at the centre of the group,
+                                                         between bits 127 and 128
+south M5    ``media_out_data``, ``media_out_valid``,     east half, in the same order
+            ``media_out_last``, ``media_out_ready``
+north M5    ``rst_n``, ``clk``, ``ctl_clk``,             at the centre of the edge within 4 um, in this order from
+            ``ctl_rst_n``                                west to east
+north M5    ``axil_*``                                   spread along the rest of the edge by the pin placer, at
+                                                         least 4 um from the centre
+west  M4    ``desc_*``, ``cpl_*``, ``wnotify_*``         spread along the edge by the pin placer, clear of the
+                                                         stretches in front of the register files at that edge
+east  M4    ``scan_in``, ``scan_out``, ``scan_en``,      chains from south to north, each chain's input and output
+            ``test_mode``                                side by side, ``scan_en`` and ``test_mode`` between chains 7
+                                                         and 8, clear of the stretches in front of the register files
+                                                         at that edge
+===== ===== ============================================ ============================================================
 
-``ctl_clk`` must be ``clk`` divided by 2 with its rising edges aligned to rising edges of ``clk``. The block times every path
-between the two clocks as a synchronous path, so the chip must balance the two clock pins: the block's constraints take the
-two at the same insertion point, and any skew between the pins comes off the 1,000 ps of the crossing paths.
+Every pin's position is listed in ``doc/pin_order.rst``, a generated file. The abstract blocks M1 to M9 over the whole
+outline, so no chip wiring passes over the block.
 
-Both resets are synchronous to their clocks and are registered twice inside the block. They need the input delay given in
-the constraints (see ``constraints/``), the minimum lengths of ``doc/interface.rst``, and no relation to each other.
+Supplies
+--------
+
+The block has one supply pair, and its supply pins are its M9 straps. They run the height of the core, 2.0 um wide,
+VDD and VSS in turn 3.6 um apart, so that each net repeats every 7.2 um. The first VSS strap is centred at x = 3.08 um
+and the first VDD strap at x = 6.68 um, in block coordinates with the origin at the south-west corner of the die.
+The grid below reaches down to the M1 rails, with denser straps over each register file (``flow/4_grid.tcl``,
+``runs/grid.rst``).
+
+The grid was sized for micro-bumps, and sign-off feeds it only at the bump positions of ``signoff/pce.toml``:
+
+=== ============================================ ========================
+Net Bump columns, x (um)                         Bump rows, y (um)
+=== ============================================ ========================
+VDD 6.28, 49.48, 92.68, 135.88, 179.08, 222.28   11.0, 54.2, 97.4, 140.6
+VSS 24.68, 67.88, 111.08, 154.28, 197.48, 240.68 11.0, 54.2, 97.4, 140.6
+=== ============================================ ========================
+
+Columns of one net are 43.2 um apart, six strap pitches, and a VSS column stands 18.4 um east of each VDD column, so
+the columns alternate 18.4 and 24.8 um apart. Rows are 43.2 um apart, which gives 24 bumps for each net. Each bump
+stands over an M9 strap of its net and feeds it at three points along the 16 um under its pad, at its row and 6 um
+north and south of it. The drop figures below hold for a chip grid that feeds the M9 pins at these points, and the
+chip's drop down to the bumps adds to the block's.
+
+Power and static drop
+---------------------
+
+Power is taken at the typical corner with the activity of the testbench's workload run. For power and drop, sign-off
+charges each register file its Liberty power, about 5.5 mW at 1 GHz on its two clock pins, plus the 3 mW that the
+requirements give each memory for IR analysis, about 8.5 mW a file in all. Both power figures below include those
+added 3 mW. The drop is static, fed from the bump points above, with a limit of 3% of the supply on each rail.
+
+=========================================== ============================================== =========================
+Figure                                      Value                                          Run
+=========================================== ============================================== =========================
+power at TT, workload run                   177.1 mW                                       signoff-5, commit 9af54c1
+of it, the 17 register files                144.8 mW                                       signoff-5, commit 9af54c1
+of it, the 3 mW added to each register file 51.0 mW                                        signoff-5, commit 9af54c1
+static drop on VDD                          1.784% (12.5 mV), worst at the clock buffer    signoff-5, commit 9af54c1
+                                            beside count-table bank 2
+static drop on VSS                          1.732% (12.1 mV), worst at the old-dictionary  signoff-5, commit 9af54c1
+                                            register file of decode lane 0
+=========================================== ============================================== =========================
+
+Clocks
+------
+
+The controller divides ``clk`` by two and brings the result to the ``ctl_clk`` port. At the two ports each rising
+edge of ``ctl_clk`` must coincide with a rising edge of ``clk``. The constraints (``constraints/func.sdc``) define
+``ctl_clk`` as a clock generated from the ``clk`` port by division by two at the ``ctl_clk`` port. They set no source
+latency and no uncertainty or skew between the two clocks, so timing takes both port edges at the same instant. The
+uncertainty is 30 ps for setup on ``clk``, 60 ps on ``ctl_clk`` and 10 ps for hold on both.
+
+Inside the block the two trees have about the same latency. Because the two domains exchange register levels in each
+cycle, the clock-tree stage puts a chain of delay buffers between the ``ctl_clk`` port and its tree until the mean
+latency of its registers is within 10 ps of that of ``clk`` at the slow corner.
+
+The chip must therefore deliver the two edges to the two ports with the same timing, at all corners. Any skew
+between the ports comes out of the slack of the paths between the domains. A ``ctl_clk`` edge that arrives later
+than the ``clk`` edge by d takes d from the setup slack of the paths from ``ctl_clk`` to ``clk`` and from the hold
+slack of the paths from ``clk`` to ``ctl_clk``. An earlier one takes d from the other two. Hold binds first: the
+crossings are not reported apart at the fast corner, so the block's worst hold slack of any path bounds them, and
+the chip should hold the skew between the two clock ports below that figure at every corner.
+
+=================================================== ================================== =========================
+Figure                                              Value                              Run
+=================================================== ================================== =========================
+``clk`` latency, port to registers, slow corner     308.1 to 357.1 ps, mean 331.0 ps   signoff-5, commit 9af54c1
+``ctl_clk`` latency, port to registers, slow corner 331.8 to 332.6 ps                  signoff-5, commit 9af54c1
+delay buffers ahead of the ``ctl_clk`` tree         12                                 signoff-5, commit 9af54c1
+worst clk to ctl_clk slack, setup at SS             230.3 ps                           signoff-5, commit 9af54c1
+worst ctl_clk to clk slack, setup at SS             495.2 ps                           signoff-5, commit 9af54c1
+worst hold slack at FF, of any path                 9.7 ps                             signoff-5, commit 9af54c1
+=================================================== ================================== =========================
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is timed as an input of its clock (see "Port timing"). Each is
+registered twice in its clock domain (``pce_reset_pipe``) before it reaches the logic, and all control flip-flops have
+a synchronous reset. A domain is in reset in every cycle after an edge at which its reset input was sampled low,
+and through the first cycle after the input is sampled high again. While a domain is in reset, all ready and valid
+outputs of its ports are low. The first transfer can take place at the second edge after the reset input is sampled
+high.
+
+============= ================ ========================================== ============================================
+Reset         Minimum length   Alone, it clears                           The other domain sees
+============= ================ ========================================== ============================================
+``rst_n``     4 ``clk`` edges  all pages in flight and waiting            AXI4-Lite accesses go on, reads of core
+              sampled low      completions (no completion is given for    counters return 0, and ``CONFIG`` and
+                               them), a partly received or sent page      ``HEADROOM`` keep their values
+                               where it stands, and the core counters
+``ctl_rst_n`` 2 ``ctl_clk``    the AXI4-Lite slave, with no response for  ``CONFIG.enable`` at 0, so no further
+              edges sampled    an access in progress, and ``CONFIG`` and  descriptor is accepted until software sets
+              low              ``HEADROOM``                               it, while pages in flight finish with the
+                                                                          headroom that they took
+============= ================ ========================================== ============================================
+
+When both are asserted, the longer minimum applies. After a core reset the controller must restart its media,
+descriptor and completion interfaces from their first transfer, because a stream cut off by the reset is never resumed.
 
 Port timing
 -----------
 
-The media ports are registered right at the pins and leave 350 ps inside the block on each side. The page-move engine's
-flip-flops must therefore sit within the 650 ps of the channel budget on the chip side, with no pipeline station between
-them. The descriptor, completion and notify ports leave 550 ps inside, and the AXI4-Lite port 1,200 ps of the control
-period. Driving cells and loads are those of the constraints (a BUFx2 drive, 10 fF on media pins and 5 fF on the others).
+Each port's budget is the part of the clock period that the chip takes outside the block. The constraints give every
+input ``set_input_delay -max x`` and every output ``set_output_delay -max x``, with ``x`` from the table and ``-min 0``
+for both, counted from the clock edge as it arrives at the block's registers (at the register nearest the mean
+arrival). An input must be stable at its pin at most ``x`` after that edge, and the block uses the rest of the period
+from the pin to its register. An output is valid at its pin at most ``period - x`` after that edge, and the chip has
+``x`` from the pin to its register, setup included. With the minimum delays at 0, the block meets hold for an input
+that changes at the edge, and an output may change right after it, so the chip's path must cover the hold time of its
+register.
+
+============= ======== ======== ===== ======================================================================
+Clock         Outside  Inside   Load  Ports
+============= ======== ======== ===== ======================================================================
+``clk``       650 ps   350 ps         ``media_in_data``, ``media_in_valid``, ``media_in_last``,
+                                      ``media_out_ready``
+``clk``       650 ps   350 ps   10 fF ``media_out_data``, ``media_out_valid``, ``media_out_last``,
+                                      ``media_in_ready``
+``clk``       450 ps   550 ps         ``desc_data``, ``desc_valid``, ``cpl_ready``, ``wnotify_addr``,
+                                      ``wnotify_valid``, ``rst_n``
+``clk``       450 ps   550 ps   5 fF  ``desc_ready``, ``cpl_data``, ``cpl_valid``
+``ctl_clk``   800 ps   1,200 ps       AXI4-Lite inputs, ``ctl_rst_n``
+``ctl_clk``   800 ps   1,200 ps 5 fF  AXI4-Lite outputs
+``clk``       200 ps   800 ps   5 fF  ``scan_in`` and ``scan_out`` of chains 0 to 14, functional mode
+``ctl_clk``   200 ps   1,800 ps 5 fF  ``scan_in[15]`` and ``scan_out[15]``, functional mode
+tester, 10 ns 2,000 ps 8,000 ps 5 fF  ``scan_in`` and ``scan_out``, shift mode
+============= ======== ======== ===== ======================================================================
+
+All inputs, the clocks included, are driven by a ``BUFx2_ASAP7_75t_R`` in the constraints. In shift mode the
+functional ports keep their functional budgets. ``axil_awready`` and ``axil_wready`` follow ``axil_awvalid`` and
+``axil_wvalid`` in the same cycle, so that path crosses the block from pin to pin within the 400 ps that the two
+budgets leave.
 
 Scan
 ----
 
-There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chain 15 is clocked by ``ctl_clk`` and the others by ``clk``. In shift
-mode ``scan_en`` and ``test_mode`` are 1 and both clock pins carry the 100 MHz tester clock. ``test_mode`` opens every clock
-gate, so capture cycles reach every flip-flop.
+All flip-flops are scan flip-flops, stitched after placement into one of 16 chains, each within one clock domain
+(``flow/8_scan_stitch.tcl``). The flow writes each chain's length and its first and last flop to
+``build/flow/layout/scan_chains.txt``. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-Power
------
+======= =========== ================= ===============
+Chain   Clock       Flops (signoff-5) At ``scan_out``
+======= =========== ================= ===============
+0       ``clk``     2,088             as shifted in
+1 to 14 ``clk``     2,089 each        inverted
+15      ``ctl_clk`` 54                as shifted in
+======= =========== ================= ===============
 
-The requirements take each memory macro as 3 mW for IR analysis, and the static drop stays within 3% of the supply on each
-rail. Sign-off adds those 3 mW to each macro's Liberty power, 8.5 mW a macro in all, so its drop figure is on the safe side of
-the requirement's. The M9 supply straps are 2.0 um wide at a 7.2 um pitch, VDD and VSS in turn. The chip's own grid must feed
-the M9 pins at the bump pitch assumed in the sign-off configuration (``signoff/pce.toml``, ``[power]``: columns 43.2 um
-apart, VDD and VSS columns interleaved, rows 43.2 um apart), and its drop adds to the block's.
+ASAP7's scan flip-flops have only an inverted output, and each flop passes its ``QN`` to the scan input of the next,
+so each flop inverts. A bit leaves a chain after as many shift edges as the chain has flops, inverted if that number
+is odd, and the k-th flop from ``scan_in`` holds it inverted k - 1 times. Test patterns must allow for this.
+``scripts/scan_shift_tb.sv`` shifts a pattern through all 16 chains of the final netlist and expects this.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1, and both clock ports carry the 100 MHz tester clock, ``ctl_clk``
+undivided and in phase with ``clk``. ``scan_en`` makes all flops take their scan input and opens all clock gates.
+``test_mode`` alone also opens the clock gates. Both must be 0 in functional operation. Only the functional and
+shift modes are constrained and signed off, so capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed.
+
+Two instances
+-------------
+
+The controller carries two instances. Each is complete in itself, with its own ports and scan chains, and neither
+the specification nor the interface defines a signal that the two share. Each instance needs at its pins what
+this note gives: the two clocks with matched edges, both resets, the supply bumps and the port timing.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final layout, and ``make signoff`` builds them before it runs sign-off.
+``make check-views`` checks that they agree.
+
+================== ================================================== ==================================================
+View               File                                               Contents
+================== ================================================== ==================================================
+layout             ``build/flow/layout/final.gds``                    the register files as empty cells, since they have
+                                                                      no layout of their own
+abstract           ``build/flow/views/pce.lef``                       pins and supply straps as above
+netlist            ``build/flow/views/pce.v``                         the scan-stitched netlist of the final layout,
+                                                                      without fill and tap cells
+constraints        ``build/flow/views/pce_func.sdc``,                 both modes as read on the final layout, with the
+                   ``build/flow/views/pce_shift.sdc``                 port delays referred to a named register
+timing models      ``build/flow/views/{slow,typical,fast}/pce.lib``   functional mode, written without the input driving
+                                                                      cell
+parasitics         ``build/flow/views/{slow,typical,fast}/pce.spef``  the same wires at each corner, since the kit has
+                                                                      one extraction model
+pin order          ``doc/pin_order.rst``                              the position of each pin, the south edge's order
+                                                                      included
+lane-to-bank table ``doc/lane_bank.csv``                              see below
+================== ================================================== ==================================================
+
+Lane-to-bank table
+------------------
+
+For each of the 32 pairs of lane and page bank, the table gives the routed setup slack of the four stages of the
+page-bank read at the slow corner (request, crossbar, address and return), the pair's worst setup slack at the slow
+corner, its worst hold slack at the fast corner and the read latency in cycles. It is generated by
+``scripts/clock_lane_report.tcl`` (``make lane-bank-table``, which ``make signoff`` runs) from the final layout of the
+release run.
+
+.. csv-table:: Page-bank reads by lane and bank, slack in ps
+   :file: lane_bank.csv
+   :header-rows: 1
+
+What rests on an estimate
+-------------------------
+
+- The register files have only typical timing views. Their delays take a 10% derate either way at all corners (0.90
+  early, 1.10 late) in place of the 5% on other cells, so all timing figures across a register file are estimates.
+- The register files' power, and with it the power and drop figures above, rests on their typical Liberty power and
+  the requirements' 3 mW.
+- DRC is judged on the sign-off command's sample of windows, and not on the rules that stock blocks break too.
+- LVS compares the layout with the register files as black boxes.
+
+================== ========= =========================
+Figure             Value     Run
+================== ========= =========================
+DRC windows judged 89 of 442 signoff-5, commit 9af54c1
+================== ========= =========================
