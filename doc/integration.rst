@@ -81,12 +81,12 @@ added 3 mW. The drop is static, fed from the bump points above, with a limit of 
 =========================================== ============================================== =========================
 Figure                                      Value                                          Run
 =========================================== ============================================== =========================
-power at TT, workload run                   177.1 mW                                       signoff-5, commit 9af54c1
-of it, the 17 register files                144.8 mW                                       signoff-5, commit 9af54c1
-of it, the 3 mW added to each register file 51.0 mW                                        signoff-5, commit 9af54c1
-static drop on VDD                          1.784% (12.5 mV), worst at the clock buffer    signoff-5, commit 9af54c1
+power at TT, workload run                   177.1 mW                                       signoff-6, commit 435ff99
+of it, the 17 register files                144.8 mW                                       signoff-6, commit 435ff99
+of it, the 3 mW added to each register file 51.0 mW                                        signoff-6, commit 435ff99
+static drop on VDD                          1.784% (12.5 mV), worst at the clock buffer    signoff-6, commit 435ff99
                                             beside count-table bank 2
-static drop on VSS                          1.732% (12.1 mV), worst at the old-dictionary  signoff-5, commit 9af54c1
+static drop on VSS                          1.732% (12.1 mV), worst at the old-dictionary  signoff-6, commit 435ff99
                                             register file of decode lane 0
 =========================================== ============================================== =========================
 
@@ -113,12 +113,12 @@ the chip should hold the skew between the two clock ports below that figure at e
 =================================================== ================================== =========================
 Figure                                              Value                              Run
 =================================================== ================================== =========================
-``clk`` latency, port to registers, slow corner     308.1 to 357.1 ps, mean 331.0 ps   signoff-5, commit 9af54c1
-``ctl_clk`` latency, port to registers, slow corner 331.8 to 332.6 ps                  signoff-5, commit 9af54c1
-delay buffers ahead of the ``ctl_clk`` tree         12                                 signoff-5, commit 9af54c1
-worst clk to ctl_clk slack, setup at SS             230.3 ps                           signoff-5, commit 9af54c1
-worst ctl_clk to clk slack, setup at SS             495.2 ps                           signoff-5, commit 9af54c1
-worst hold slack at FF, of any path                 9.7 ps                             signoff-5, commit 9af54c1
+``clk`` latency, port to registers, slow corner     308.1 to 357.1 ps, mean 331.0 ps   signoff-6, commit 435ff99
+``ctl_clk`` latency, port to registers, slow corner 331.8 to 332.6 ps                  signoff-6, commit 435ff99
+delay buffers ahead of the ``ctl_clk`` tree         12                                 signoff-6, commit 435ff99
+worst clk to ctl_clk slack, setup at SS             230.3 ps                           signoff-6, commit 435ff99
+worst ctl_clk to clk slack, setup at SS             495.2 ps                           signoff-6, commit 435ff99
+worst hold slack at FF, of any path                 9.7 ps                             signoff-6, commit 435ff99
 =================================================== ================================== =========================
 
 Resets
@@ -189,7 +189,7 @@ All flip-flops are scan flip-flops, stitched after placement into one of 16 chai
 ``build/flow/layout/scan_chains.txt``. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 ======= =========== ================= ===============
-Chain   Clock       Flops (signoff-5) At ``scan_out``
+Chain   Clock       Flops (signoff-6) At ``scan_out``
 ======= =========== ================= ===============
 0       ``clk``     2,088             as shifted in
 1 to 14 ``clk``     2,089 each        inverted
@@ -205,6 +205,11 @@ In shift mode ``scan_en`` and ``test_mode`` are 1, and both clock ports carry th
 undivided and in phase with ``clk``. ``scan_en`` makes all flops take their scan input and opens all clock gates.
 ``test_mode`` alone also opens the clock gates. Both must be 0 in functional operation. Only the functional and
 shift modes are constrained and signed off, so capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed.
+
+The kit's Liberty gives the clock gate's clock arc the condition ``(ENA) + (!ENA * SE)``, and OpenSTA drops that arc
+when SE is held at 1. In shift mode every gate's SE is held at 1, so a plain timing session with the kit's libraries
+leaves every gated flop untimed. Read the sequential libraries from copies without that ``when`` line to time shift,
+as ``scripts/check_views.tcl`` does.
 
 Two instances
 -------------
@@ -264,5 +269,5 @@ What rests on an estimate
 ================== ========= =========================
 Figure             Value     Run
 ================== ========= =========================
-DRC windows judged 89 of 442 signoff-5, commit 9af54c1
+DRC windows judged 89 of 442 signoff-6, commit 435ff99
 ================== ========= =========================
