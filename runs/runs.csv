@@ -27,3 +27,4 @@ signoff-3,final,46.5,0.0,2.9,0,0,120925,62.5,signoff_cut.rst
 signoff-4,final,41.7,0.0,-0.063,0,0,121865,62.7,signoff_make.rst
 grid-2,final,53.4,0.0,9.6,0,0,122803,62.8,grid.rst
 signoff-5,final,55.0,0.0,9.7,0,0,122803,62.8,signoff_final.rst
+signoff-6,final,55.0,0.0,9.7,0,0,122803,62.8,release_1.0.rst

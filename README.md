@@ -7,89 +7,130 @@ chains, keeps up to 64 of them as the new dictionary, re-encodes every line with
 out with a new size class. The block is one flat ASAP7 design at 1.0 GHz with 17 register-file macros around a 4 x 8
 lane crossbar.
 
-![Routed layout](doc/images/pce_routed.png)
+![Floorplan of the routed block](doc/images/pce_floorplan.png)
 
-The routed block, die 250.02 x 167.67 um, from the layout of sign-off run signoff-5 (commit 9af54c1): page banks in
-four facing pairs around the central crossbar channel, old dictionaries on the west, count-table banks on the east,
-the new dictionary in the south-east band, media pins on the south edge.
+The floorplan of the released layout, die 250.02 x 167.67 um, drawn by `flow/picture_floorplan.py` from the final DEF
+of sign-off run signoff-6 (commit 435ff99): page banks P0 to P7 in four facing pairs around the central crossbar
+channel, old dictionaries D0 to D3 on the west, count-table banks C0 to C3 on the east, the new dictionary N in the
+south-east band. Standard cells are coloured by unit, pins are marked outside the edge by interface (media on the
+south edge), and the M8/M9 supply straps are the thin red (VDD) and blue (VSS) lines.
 
 ## Targets and results
 
-The block is **signed off**: signoff-5, `make signoff` from a clean checkout of commit 9af54c1, gave
-`SIGNOFF PASS pce: 28 passed` and all seven of the project's own checks passed
-([runs/signoff_final.rst](runs/signoff_final.rst)). Commits after 9af54c1 change only documents, run records and
-the verdict test of the `make signoff` recipe. Every figure below comes from signoff-5; *own* marks the project's
-own scripts, run by the same `make signoff` on the same layout.
+Release 1.0 is **signed off**: signoff-6, `make signoff` from a clean checkout of commit 435ff99, gave
+`SIGNOFF PASS pce: 29 passed` with both goals and the record check, and all ten of the project's own checks passed
+([runs/release_1.0.rst](runs/release_1.0.rst)). Commits after 435ff99 change only documents and run records. Every
+figure below comes from signoff-6; *own* marks the project's own scripts, run by the same `make signoff` on the same
+layout. TNS is 0 in every mode and corner.
 
-| Target | Limit | Measured (signoff-5) |
+| Target | Limit | Measured (signoff-6) |
 |---|---|---|
-| Core clock, setup at SS, 5% OCV | 1,000 ps, uncertainty 30 ps | WNS +55.0 ps, TNS 0 (func); shift +7,701.8 ps, TNS 0 |
-| Setup at TT and FF | as above | +122.3 ps and +162.5 ps, TNS 0 |
-| Hold at SS, TT, FF | uncertainty 10 ps | +27.2, +15.2, +9.7 ps, TNS 0, both modes |
-| Control clock | 2,000 ps, uncertainty 60 ps | within the figures above (both clocks timed together) |
-| Port budgets (media 650 ps, descriptor 450 ps, AXI4-Lite 800 ps) | as stated | met, in the setup and hold figures |
+| Core clock `clk`, setup at SS, 5% OCV | 1,000 ps, uncertainty 30 ps | WNS +55.0 ps (func); shift +7,701.8 ps |
+| Setup at TT and FF | as above | +122.3 ps and +162.5 ps (func) |
+| Hold at SS, TT, FF | uncertainty 10 ps | +27.2, +15.2, +9.7 ps, both modes |
+| Control clock `ctl_clk`, setup at SS | 2,000 ps, uncertainty 60 ps | WNS +1,353.5 ps inside `ctl_clk`; crossings +230.3 ps (`clk` to `ctl_clk`), +495.2 ps (`ctl_clk` to `clk`) (own) |
+| Media input and output, SS | 650 ps outside | inputs +89.7 ps (`media_in_*`), +55.0 ps (`media_out_ready`); outputs +132.9 ps, +127.5 ps (own) |
+| Descriptor, SS | 450 ps outside | input +96.0 ps, output +168.1 ps (own) |
+| Completion, SS | 450 ps outside | input +292.8 ps, output +247.2 ps (own) |
+| Write notify, SS | 450 ps outside | input +67.1 ps, no output (own) |
+| AXI4-Lite, SS | 800 ps outside | +230.3 ps, the `axil_wvalid` to `axil_wready` feed-through (own) |
 | Clock-pin slew at TT | 60 ps | 33.7 ps |
-| Port-register skew against the mean | 50 ps on clk, 100 ps on ctl_clk (func) | 8.6 ps |
+| Port-register skew against the mean | 50 ps on clk, 100 ps on ctl_clk (func) | 8.6 ps, 0.5 ps |
 | Static IR drop, each register file at 3 mW added to its Liberty power | 3% per rail | VDD 1.78%, VSS 1.73% |
 | DRC | no class beyond a stock block's | pass, 89 of 442 windows |
 | LVS | clean | pass, register files as black boxes |
 | Routing | no open, short or marker | 0, 0, 0; global route without overflow |
 | Power at TT, workload run | none stated | 177.1 mW, 144.8 mW of it in the register files |
+| Outline (goal at the RTL freeze) | die_area_um2 at most 41,921 | 41,920.9 um2, die 250.02 x 167.67 um |
+| Sustained rate at 4 lanes (goal) | 800 cycles a page | 688 (`bench_page_cycles`) |
 | SLVT share | at most 25% of cells | 2.8% (own) |
-| Cells | about 50,000 (estimate) | 100,394 in synthesis, 122,803 placed and routed |
-| Utilization | 52% at the start | core sized for 52% from synthesis, 62.8% routed with scan, tree and repair (own) |
-| Sustained rate at 4 lanes | 800 cycles a page | 688 (`bench_page_cycles`) |
-| Page-bank read, any lane to any bank | at most 4 cycles | 4 for all 32 pairs, worst routed setup slack 450.9 ps (own) |
+| Cells | about 50,000 (estimate) | 100,394 in synthesis, 122,803 placed and routed (see the planned size in `doc/spec.rst`) |
+| Utilization | 52% at the start | 62.8% routed with scan, tree and repair (own) |
+| Page-bank read, any lane to any bank | at most 4 cycles | 4 for all 32 pairs, worst setup +450.9 ps at SS, worst hold +13.5 ps at FF (own) |
 | Count-table lookup | at most 5 cycles | 5, asserted in every bench run |
 | Coverage | 90% of lines and branches | 99.3% and 98.9% |
 | Mutants caught | 85%, 70% of control mutants | 90% (27 of 30), 85% (17 of 20) |
 | Scan | 16 chains, full scan | 16 of 16 chains shift on the final netlist, 31,388 flops (own) |
 | Four-state reset | no control output unknown | 12 of 12 outputs known (own) |
 | Equivalence, final netlist to RTL | equivalent | equivalent (sign-off's equiv and the own check) |
+| Hand-off views | agree with each other | 23 of 23 view checks (own) |
 
-The lane-to-bank table of the hand-off, every pair's routed worst slack and latency, is written by `make signoff`
-to `build/checks/final/timing/lane_bank.csv`; the table of signoff-5 is in
-[runs/lane_bank_signoff5.csv](runs/lane_bank_signoff5.csv). The block is flat, so there is no hierarchy to time flat.
-The SDC does not limit slew on clock paths (no `set_max_transition -clock_path`), so no own clock-slew script is
-needed; sign-off's clocks check reads the clock-pin slew above. The power grid and the hold margin that closed the
-last misses are in [runs/grid.rst](runs/grid.rst).
+The interface rows give each interface's worst path against its budget, the time that the chip takes outside the
+block, from `scripts/worst_paths.tcl` on sign-off's own parasitics; the paths themselves, with what would be tried if
+one needed margin, are in [runs/worst_paths.rst](runs/worst_paths.rst). The lane-to-bank table and the pin order of
+every edge are hand-off documents in `doc/` ([doc/integration.rst](doc/integration.rst),
+[doc/pin_order.rst](doc/pin_order.rst)). The block is flat, so there is no hierarchy to time flat.
+
+## Release 1.0
+
+Release 1.0 is the layout, views and documents of commit 435ff99, built and signed off by signoff-6
+([runs/release_1.0.rst](runs/release_1.0.rst)). `make signoff` in a clean checkout of that commit rebuilds it: GDS,
+abstract LEF, the scan-inserted netlist, the SDC of each mode, and Liberty and SPEF for the slow, typical and fast
+corners, in `build/flow/`. The integration notes ([doc/integration.rst](doc/integration.rst)) give the outline and
+pins, supplies and bumps, power, clocks, resets, port budgets, scan and the views.
+
+Signed off by the sign-off command: function (bench, coverage, mutants, gate-level simulation, equivalence, rtl and
+structure checks), timing in both modes at SS, TT and FF with sign-off's extraction, clocks, electrical rules,
+placement, grid, routing, static IR drop, power, DRC on the command's sample of windows, LVS, both goals and the
+record. Checked by the project's own scripts in the same run: four-state reset, floorplan rules, SLVT share, scan
+shift through every chain, clock and port-register latency, the lane-to-bank table, the worst paths, equivalence of
+the final netlist, agreement of the views and the pin order.
+
+Estimates: the register files have only typical timing views (10% derate either way), their power is their typical
+Liberty power plus the requirements' 3 mW, and DRC and LVS take them as black boxes; DRC is judged on 89 of 442
+windows. Not run: capture timing with `test_mode` at 1 and `scan_en` at 0 (only the functional and shift modes are
+constrained), antenna rules (the kit has none), and any timing of the two instances together at the chip.
 
 ## Status
 
-Closed: the specification, interface and review table (`doc/`); the reference model and the top-level bench; the whole
-RTL at full size with 17 macros; the constraints of both modes; synthesis; the layout stages from floorplan to GDS
-with scan swap and 16 stitched chains, clock trees built by script with the register-file clock pins on the register
-tree, global route without overflow, a scripted ECO stage and the hand-off views (`make views`); the project's own
-checks; `make signoff`; CI with coverage and mutants (16 of 16 steps passed at commit 9af54c1 in 16 min 51 s from a
-clean checkout); a whole sign-off run with SIGNOFF PASS. signoff/pending is empty.
+Closed: the specification with the planned size, interface and review table (`doc/`); the reference model and the
+top-level bench; the whole RTL at full size with 17 macros, frozen at commit 962a203
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) with its outline as a goal of the locked limits; the constraints of
+both modes; synthesis; the layout stages from floorplan to GDS; the hand-off views and their agreement check; the
+pin order and lane-to-bank documents; the integration notes; `make signoff`; CI with coverage and mutants (18 of 18
+steps passed at commit 435ff99 in 17 min 20 s from a clean checkout with an empty HOME); release 1.0.
+signoff/pending is empty.
 
 Open:
 
-- The RTL freeze and its outline are proposed below and wait for the outline to join the locked targets.
-- make signoff has not been run end to end since its verdict test was corrected (signoff_final.rst).
-- The cell count is about twice the estimate of 50,000; the sign-off size check allows 150,000.
+- The cell count is about twice the estimate of 50,000 (the reasons are in the planned size of `doc/spec.rst`); the
+  sign-off size check allows 150,000.
+- The six surviving mutants below.
 
 ### Known misses and weaknesses
 
-- Six mutants of sign-off's draw survive the bench (numbers from the mutants check of the last whole run), each
-  without a better test yet. Four are believed to change nothing that the ports can show, for the reason given,
-  which neither a proof nor a test confirms: 18 (one page bank's write clock inverted, which moves the write half a
-  cycle and shows only to a read of the same row in the next cycle), 26 (the count's saturation value; the
-  specification sends a word to the dictionary only when its count crosses 2), 94 and 95 (a line-size table entry's
-  clock gate left shut during reset, which shows only if an entry is read before its line's size arrives). For 23
-  (one merge bit of the encode window stuck at 0) and 91 (the narrow-word shift of slot 14 in decode lane 1) no bench
-  case yet reaches the difference, and whether any input does is not known.
+- Six mutants of sign-off's draw survive the bench. The dictionary test now ends with corner cases aimed at them
+  (counts past the saturation value, narrow first words before long payloads, lookups shared by a lane's next lines,
+  a core reset with both page slots taken). Run against sign-off's mutated build, each survivor still passes every
+  test. Each is believed unable to reach the ports, for the reason given; neither a proof nor an assertion in the
+  bench shows it:
+  - 18, one page bank's write clock inverted: the write moves half a cycle, which only a read and a write of the
+    same row at one edge could show, and page control's ordering never issues that pair (a monitor outside the
+    project counted none in any test).
+  - 23, an encode merge no longer marks its entry as used: the line that allocated the entry already marked it, and
+    a later line that merges into it packs only after that line (a shadow monitor saw no difference in any cycle).
+  - 26, the count saturates at 0x7F instead of 0xFF: a count is only compared with 2, and both values are above it
+    (the difference is reached in the workload, directed and dictionary tests).
+  - 91, the narrow-word shift of slot 14 in decode lane 1: an encoded line has at most 14 payload granules, in slots
+    0 to 13, so slot 14 holds only bits above the payload, which word 14 overwrites before the line is written.
+  - 94 and 95, a line-size entry's clock gate left shut during reset: every packed page has all 64 codes of its
+    slot written by its own encode pass before the packer reads them, also after a reset in mid-page.
 - The register files have typical-only timing and no layout: their timing, power and the drop at them are estimates,
   and DRC and LVS take them as black boxes. The drc check ran on a sample of 89 of the die's 442 windows.
 - Equivalence and the rtl check compare with scan_en = 0 and test_mode = 0; the scan chains are checked by the own
-  scan shift simulation.
+  scan shift simulation. Capture with test_mode at 1 and scan_en at 0 is not timed.
+- Sign-off's rtl check is not a full proof: 8 of its 97,002 compare points (free-entry counts of the encode windows)
+  rest on 20,000 random cycles. Its equiv check and the own equivalence check passed on a proof.
+- In a plain timing session the kit's clock gate drops its clock arc when SE is held at 1, which leaves shift mode's
+  gated flops untimed; the view check reads the sequential libraries without that arc's condition, and the
+  integration notes tell the integrator to do the same.
 
 ## RTL freeze
 
-Proposed for the RTL as it stands since commit 962a203 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), signed off in
-signoff-5, with the outline that 52% utilization gave: die 250.02 x 167.67 um (die_area_um2 41,921),
-core 247.86 x 165.51 um (core_area_um2 41,023). After the freeze an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL is frozen as it stands since commit 962a203 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), with the outline
+that 52% utilization gave: die 250.02 x 167.67 um (die_area_um2 41,921, now a goal of `signoff/pce.limits.toml`),
+core 247.86 x 165.51 um (core_area_um2 41,023). An RTL change now needs a reason from a report, a review or a failing
+test, named in its commit message and its run record. None has been made since the freeze.
 
 ## Layout of the repository
 
@@ -123,7 +164,11 @@ committed.
 | `make route`, `make gds` | clock tree, global and detailed routing, ECO, fill, and the GDS |
 | `make views` | hand-off views: LEF, netlist, SDC by mode, and Liberty and SPEF for each corner |
 | `make signoff` | the whole flow to GDS and views, the whole sign-off run, then the project's own checks on the final layout; figures in `build/checks/final/figures.txt` |
-| `make readme-picture` | the picture above, from the routed layout |
+| `make floorplan-picture` | the picture above, from the final layout (needs numpy and ImageMagick) |
+| `make routed-picture` | a picture of the routed wiring, in `build/flow/layout/routed.png` (`make readme-picture` writes a smaller copy to `doc/images/`, which is no longer committed) |
+| `make check-views` | agreement of the hand-off views: LEF with the DEF, Liberty with the netlist, netlist, SDC and SPEF in a fresh timing session |
+| `make pin-order` | the pin order of every edge from the layout, against `doc/pin_order.rst` |
+| `make lane-bank-table`, `make worst-paths` | the lane-to-bank table, and the worst paths of the sign-off run |
 | `make check-floorplan` | floorplan and scan rules of the placed design |
 | `make lanes` | short bench runs at 3, 5 and 6 lanes |
 | `bash .ci/run` | the CI checks, which are the test command of this repository (about 17 minutes) |
