@@ -18,6 +18,12 @@ FF_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(LIB_DIR)/asap7sc
 TT_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Every flavour, for the layout after the threshold-voltage swap and all that reads it
+FINAL_SS_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(call cell_libs,RVT,SS)
+FINAL_FF_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(call cell_libs,RVT,FF)
+FINAL_TT_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(call cell_libs,RVT,TT)
+FINAL_CELL_LEFS := $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
 
 # Cells kept out of synthesis and repair
@@ -39,20 +45,25 @@ synth_command = SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) 
 PNR := laypnr
 OPENROAD := openroad
 LAYOUT_LIBS := $(SS_LIBS) $(MACRO_LIBS)
-pnr_command = NUM_CORES=$(THREADS) RESULTS_DIR=$(1) DESIGN_NAME=pce NETLIST=$(2) SDC_FILE=$(3) \
-  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
-  LIB_FILES="$(LAYOUT_LIBS)" DONT_USE_CELLS="$(DONT_USE)" TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
+FINAL_LAYOUT_LIBS := $(FINAL_SS_LIBS) $(MACRO_LIBS)
+pnr_run = NUM_CORES=$(THREADS) RESULTS_DIR=$(1) DESIGN_NAME=pce NETLIST=$(2) SDC_FILE=$(3) \
+  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF="$(5)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+  LIB_FILES="$(6)" DONT_USE_CELLS="$(DONT_USE)" TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
   $(PNR) -exit $(4) > $(1)/$(basename $(notdir $(4))).log 2>&1
+pnr_command = $(call pnr_run,$(1),$(2),$(3),$(4),$(CELL_LEFS),$(LAYOUT_LIBS))
+
+# From the threshold-voltage swap on, the layout also holds RVT cells of every group
+pnr_final_command = $(call pnr_run,$(1),$(2),$(3),$(4),$(FINAL_CELL_LEFS),$(FINAL_LAYOUT_LIBS))
 
 # Open tools: pictures and the floorplan check read DEF in OpenROAD
-layout_views = TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)"
+layout_views = TECH_LEF=$(TECH_LEF) SC_LEF="$(FINAL_CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)"
 open_layout_command = $(layout_views) $(OPENROAD) -no_init -no_splash -exit $(1)
 picture_command = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen $(call open_layout_command,flow/picture.tcl) > $(basename $(2)).log 2>&1
 check_floorplan_command = CHECK_DEF=$(1) $(call open_layout_command,scripts/check_floorplan.tcl)
 
 # Open timing: the clock and lane report reads DEF, Liberty and SDC in OpenROAD
 OPEN_THREADS := 4
-open_timing_command = $(layout_views) LIB_FILES="$(LAYOUT_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+open_timing_command = $(layout_views) LIB_FILES="$(FINAL_LAYOUT_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
   $(OPENROAD) -no_init -no_splash -threads $(OPEN_THREADS) -exit $(1)
 
 # Simulation
@@ -86,7 +97,7 @@ equivalence_job = printf '%s\n' \
   'verilog_design1_top: pce' \
   'verilog_design2_top: pce' \
   'liberty_files:' \
-  $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),"  - '$(lib)'") \
+  $(foreach lib,$(FINAL_SS_LIBS) $(MACRO_LIBS),"  - '$(lib)'") \
   'mode: replace' \
   'golden_x: free' \
   'coarse_cells: true' \
