@@ -90,14 +90,17 @@ check-floorplan-bad: $(LAYOUT)/9_detail_place.def tests/cases/floorplan_bad.tcl
 # Clock tree, routing, ECO and fill, each from the one before, timed at the slow, fast and typical corners
 FAST_LIB_FILES := $(FF_LIBS) $(MACRO_LIBS)
 TYPICAL_LIB_FILES := $(TT_LIBS) $(MACRO_LIBS)
+FINAL_FAST_LIB_FILES := $(FINAL_FF_LIBS) $(MACRO_LIBS)
+FINAL_TYPICAL_LIB_FILES := $(FINAL_TT_LIBS) $(MACRO_LIBS)
 ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl
 
-.PHONY: cts global-route route eco final gds routed-picture signoff signoff-early signoff-slack signoff-layout
+.PHONY: cts global-route route eco fill final gds routed-picture signoff signoff-early signoff-slack signoff-layout
 
 cts: $(LAYOUT)/10_clock_tree.def
 global-route: $(LAYOUT)/11_global_route.def
 route: $(LAYOUT)/12_detail_route.def
 eco: $(LAYOUT)/13_eco.def
+fill: $(LAYOUT)/14_final.def
 final: $(LAYOUT)/final.def
 gds: $(LAYOUT)/final.gds
 
@@ -113,7 +116,25 @@ $(eval $(call routed_stage,10_clock_tree,$(LAYOUT)/9_detail_place.def,10_clock_t
 $(eval $(call routed_stage,11_global_route,$(LAYOUT)/10_clock_tree.def,11_global_route))
 $(eval $(call routed_stage,12_detail_route,$(LAYOUT)/11_global_route.def,12_detail_route))
 $(eval $(call routed_stage,13_eco,$(LAYOUT)/12_detail_route.def,13_eco))
-$(eval $(call routed_stage,14_final,$(LAYOUT)/13_eco.def,final))
+$(eval $(call routed_stage,14_final,$(LAYOUT)/13_eco.def,14_final))
+
+# Threshold-voltage swap of the filled layout, the final one: registers whose swap would break hold at the fast
+# corner, swaps chosen on setup at the slow corner, a check of them in the open timer at each corner, and the layout
+VT_SWAP_SCRIPTS := flow/vt_timing.tcl flow/15_vt_hold.tcl flow/15_vt_swap.tcl flow/15_vt_check.tcl flow/15_vt_apply.tcl
+vt_stage = FAST_LIB_FILES="$(FINAL_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(FINAL_TYPICAL_LIB_FILES)" \
+  $(call pnr_final_command,$(LAYOUT),$(NETLIST),$(FUNC_SDC),flow/$(1).tcl)
+vt_check = $(layout_views) LIB_FILES="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT) SDC_FILE=$(FUNC_SDC) \
+  VT_CORNER=$(1) VT_SWAPS_IN=$(LAYOUT)/$(3) VT_SWAPS_OUT=$(LAYOUT)/$(4) \
+  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/15_vt_check.tcl > $(LAYOUT)/15_vt_check_$(1).log 2>&1
+
+$(KEYS)/15_vt_swap.key: $(VT_SWAP_SCRIPTS) $(ROUTE_COMMON) $(LAYOUT)/14_final.def
+$(LAYOUT)/final.def: $(KEYS)/15_vt_swap.key
+	@mkdir -p $(LAYOUT)
+	@echo layout 15_vt_hold; $(call vt_stage,15_vt_hold)
+	@echo layout 15_vt_swap; $(call vt_stage,15_vt_swap)
+	@echo layout 15_vt_check slow; $(call vt_check,slow,$(FINAL_LAYOUT_LIBS),15_vt_swap_cells.txt,15_vt_checked_slow.txt)
+	@echo layout 15_vt_check fast; $(call vt_check,fast,$(FINAL_FAST_LIB_FILES),15_vt_checked_slow.txt,15_vt_checked.txt)
+	@echo layout 15_vt_apply; $(call vt_stage,15_vt_apply)
 
 # Hand-off views of the final layout: abstract, netlist and constraints, then timing model and parasitics by corner
 VIEWS := $(BUILD)/views
@@ -127,7 +148,7 @@ $(KEYS)/views.key: flow/16_views.tcl $(FLOW_COMMON) $(SHIFT_SDC) $(LAYOUT)/final
 $(VIEWS)/pce.lef $(VIEWS)/pce.v $(VIEWS)/pce_func.sdc $(VIEWS)/pce_shift.sdc &: $(KEYS)/views.key
 	@mkdir -p $(VIEWS)
 	@echo views; FINAL_DATABASE=$(LAYOUT)/final.odb MODE_SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)" \
-	  $(call pnr_command,$(VIEWS),$(NETLIST),$(FUNC_SDC),flow/16_views.tcl)
+	  $(call pnr_final_command,$(VIEWS),$(NETLIST),$(FUNC_SDC),flow/16_views.tcl)
 
 # The timing models are written without the input driving cell, which would otherwise be counted into every arc.
 $(VIEW_SDC): $(FUNC_SDC)
@@ -138,8 +159,8 @@ $(KEYS)/timing_view.key: flow/16_timing_view.tcl $(ROUTE_COMMON) $(VIEW_SDC) $(L
 $(VIEWS)/%/pce.lib $(VIEWS)/%/pce.spef: $(KEYS)/timing_view.key
 	@mkdir -p $(VIEWS)/$*
 	@echo views $*; FINAL_DATABASE=$(LAYOUT)/final.odb VIEW_CORNER=$* \
-	  FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
-	  $(call pnr_command,$(VIEWS)/$*,$(NETLIST),$(VIEW_SDC),flow/16_timing_view.tcl)
+	  FAST_LIB_FILES="$(FINAL_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(FINAL_TYPICAL_LIB_FILES)" \
+	  $(call pnr_final_command,$(VIEWS)/$*,$(NETLIST),$(VIEW_SDC),flow/16_timing_view.tcl)
 
 # Agreement of the views: abstract against the final layout, timing models against the netlist, and a timing session
 # of each mode with every corner's parasitics. The sessions run side by side, two threads each.
@@ -147,7 +168,7 @@ VIEW_MODES := func shift
 VIEW_DEF := $(LAYOUT)/final.def
 check_views = (mkdir -p $(2) && pids="" && for part in files $(VIEW_MODES); do mkdir -p $(2)/$$part; \
     VIEWS_DIR=$(1) VIEW_DEF=$(3) VIEW_PART=$$part VIEW_SCRATCH=$(2)/$$part VIEW_CORNERS="$(VIEW_CORNERS)" \
-    FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+    FAST_LIB_FILES="$(FINAL_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(FINAL_TYPICAL_LIB_FILES)" \
     $(call open_timing_command,scripts/check_views.tcl) > $(2)/$$part.log 2>&1 & pids="$$pids $$!"; done; \
   status=0; for pid in $$pids; do wait $$pid || status=1; done; \
   for part in files $(VIEW_MODES); do grep '^pass\|^FAIL\|^note' $(2)/$$part.log; \
@@ -202,19 +223,20 @@ pin-order-bad: $(CHECK_DEF) tests/cases/pin_order_bad.tcl
 timing-routed: $(LAYOUT)/final.def flow/report_routed.tcl
 	@for mode in func shift; do \
 	  TIMING_STAGE=final TIMING_MODE=$$mode TIMING_SDC=constraints/$$mode.sdc TIMING_SPEF=$(LAYOUT)/13_eco.spef \
-	  FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
-	  $(call pnr_command,$(LAYOUT),$(NETLIST),$(FUNC_SDC),flow/report_routed.tcl) || exit 1; \
+	  FAST_LIB_FILES="$(FINAL_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(FINAL_TYPICAL_LIB_FILES)" \
+	  $(call pnr_final_command,$(LAYOUT),$(NETLIST),$(FUNC_SDC),flow/report_routed.tcl) || exit 1; \
 	  cat $(LAYOUT)/final_$${mode}_summary.txt; done
 
 # GDS from the final DEF and the platform's cell layouts
 # The register files have no layout of their own and stay empty cells.
 KLAYOUT := klayout
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(KEYS)/gds.key: $(LAYOUT)/final.def flow/15_gds.py
 $(LAYOUT)/final.gds: $(KEYS)/gds.key
 	@echo gds; $(KLAYOUT) -zz -r flow/15_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(LAYOUT)/final.def -rd top=pce \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
+	  -rd lefs="$(TECH_LEF) $(FINAL_CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
 	  > $(LAYOUT)/15_gds.log 2>&1
 
 # Picture of the routed layout
@@ -233,6 +255,93 @@ readme-picture: $(LAYOUT)/routed.png
 floorplan-picture: $(LAYOUT)/final.def flow/picture_floorplan.py
 	@echo picture; $(layout_views) PICTURE_DEF=$< PICTURE_PNG=doc/images/pce_floorplan.png python3 flow/picture_floorplan.py
 
+# Picture of the standard cells by threshold-voltage flavour, from the final DEF
+VT_PICTURE_DEF := $(LAYOUT)/final.def
+VT_PICTURE_PNG := doc/images/pce_vt.png
+
+.PHONY: vt-picture
+vt-picture: $(VT_PICTURE_DEF) flow/picture_vt.py
+	@echo picture; $(layout_views) PICTURE_DEF=$< PICTURE_PNG=$(VT_PICTURE_PNG) python3 flow/picture_vt.py
+
+# Standard-cell leakage of a layout at the sign-off corners, by threshold voltage and group
+# Every flavour of every group is read, RVT included, since a layout can hold any of them after a threshold swap.
+LEAKAGE_DEF := $(LAYOUT)/final.def
+LEAKAGE_SDC := $(FUNC_SDC)
+LEAKAGE_CORNERS := SS TT
+LEAKAGE_THREADS := 2
+LEAKAGE_DIR = $(CHECKS)/leakage
+LEAKAGE_BAD_DIR = $(CHECKS)/leakage_bad
+leakage_libs = $(foreach flavour,LVT RVT SLVT,$(call cell_libs,$(flavour),$(1))) $(MACRO_LIBS)
+LEAKAGE_SS_LIBS := $(call leakage_libs,SS)
+LEAKAGE_TT_LIBS := $(call leakage_libs,TT)
+LEAKAGE_LEFS := $(TECH_LEF) $(foreach flavour,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
+
+# One corner of one DEF: DEF, corner, output folder, extra LEF files
+leakage_command = LEAKAGE_DEF=$(1) LEAKAGE_CORNER=$(2) LEAKAGE_LIBS="$(LEAKAGE_$(2)_LIBS)" LEAKAGE_LEFS="$(strip $(LEAKAGE_LEFS) $(4))" \
+  LEAKAGE_SDC=$(LEAKAGE_SDC) LEAKAGE_REPORT=$(3)/leakage_$(2).txt LEAKAGE_CSV=$(3)/leakage_$(2).csv \
+  $(OPENROAD) -no_init -no_splash -threads $(LEAKAGE_THREADS) -exit scripts/leakage.tcl > $(3)/leakage_$(2).log 2>&1
+
+.PHONY: leakage leakage-start leakage-bad
+
+# The corners run side by side. The DEF is no prerequisite, so that a layout is never rebuilt for it, and the
+# script fails on a missing one.
+leakage: scripts/leakage.tcl
+	@rm -rf $(LEAKAGE_DIR) && mkdir -p $(LEAKAGE_DIR)
+	@pids=""; $(foreach corner,$(LEAKAGE_CORNERS),($(call leakage_command,$(LEAKAGE_DEF),$(corner),$(LEAKAGE_DIR))) & pids="$$pids $$!";) \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  for corner in $(LEAKAGE_CORNERS); do log=$(LEAKAGE_DIR)/leakage_$$corner.log; \
+	    grep '^pass\|^FAIL' $$log | sed "s/^/$$corner /"; \
+	    grep -q '^[0-9]* passed, 0 failed$$' $$log || { echo "FAIL leakage $$corner: no result, see $$log"; status=1; }; done; \
+	  [ $$status -eq 0 ]
+	@{ echo "corner,group,flavour,cells,leakage_uw"; for corner in $(LEAKAGE_CORNERS); do \
+	    tail -n +2 $(LEAKAGE_DIR)/leakage_$$corner.csv; done; } > $(LEAKAGE_DIR)/leakage.csv
+	@echo "leakage of $(LEAKAGE_DEF), standard cells without tap and fill by flavour, reports in $(LEAKAGE_DIR)"
+	@awk -F , -v corners="$(LEAKAGE_CORNERS)" ' \
+	  BEGIN { split("sequential combinational clock hold tie tap_fill logic:L logic:R logic:SL logic register_files", order, " "); \
+	    split("sequential|combinational|clock tree and gates|hold buffers|tie|tap and fill|standard cells LVT|standard cells RVT|standard cells SLVT|standard cells|register files", title, "|") } \
+	  NR > 1 { key = $$2 ($$3 == "all" ? "" : ":" $$3); uw[key, $$1] = $$5; cells[key] = $$4 } \
+	  END { count = split(corners, corner, " "); printf "%-22s", ""; for (i = 1; i <= count; i++) printf " %10s", corner[i] " uW"; \
+	    printf " %8s\n", "cells"; \
+	    for (r = 1; r <= 11; r++) { printf "%-22s", title[r]; for (i = 1; i <= count; i++) printf " %10.3f", uw[order[r], corner[i]]; \
+	      printf " %8d\n", cells[order[r]] } }' $(LEAKAGE_DIR)/leakage.csv
+
+# Leakage of the filled layout before the threshold-voltage swap, which is release 1.0's layout
+leakage-start:
+	@$(MAKE) --no-print-directory leakage LEAKAGE_DEF=$(LAYOUT)/14_final.def LEAKAGE_DIR=$(CHECKS)/leakage_start
+
+# A missing DEF must fail, and so must a DEF with a tap turned into a decap and an inverter into a master that only
+# an extra LEF defines, on each of those instances.
+leakage-bad: scripts/leakage.tcl tests/cases/leakage_bad.tcl
+	@rm -rf $(LEAKAGE_BAD_DIR) && mkdir -p $(LEAKAGE_BAD_DIR)/missing $(LEAKAGE_BAD_DIR)/faulty
+	@if $(call leakage_command,$(LEAKAGE_BAD_DIR)/missing.def,SS,$(LEAKAGE_BAD_DIR)/missing); then \
+	  echo "leakage passed a missing DEF"; exit 1; fi
+	@grep -q '^FAIL input: .*missing.def is missing' $(LEAKAGE_BAD_DIR)/missing/leakage_SS.log \
+	  || { echo "leakage missed the missing DEF"; exit 1; }
+	@tclsh tests/cases/leakage_bad.tcl $(LEAKAGE_DEF) $(LEAKAGE_BAD_DIR) > $(LEAKAGE_BAD_DIR)/case.log 2>&1 \
+	  || { cat $(LEAKAGE_BAD_DIR)/case.log; exit 1; }
+	@if $(call leakage_command,$(LEAKAGE_BAD_DIR)/leakage_bad.def,SS,$(LEAKAGE_BAD_DIR)/faulty,$(LEAKAGE_BAD_DIR)/extra.lef); then \
+	  echo "leakage passed cells without Liberty"; exit 1; fi
+	@for name in $$(cat $(LEAKAGE_BAD_DIR)/expected); do \
+	  grep '^FAIL liberty:' $(LEAKAGE_BAD_DIR)/faulty/leakage_SS.log | grep -qF " $$name (" \
+	    || { echo "leakage missed $$name"; exit 1; }; done
+	@grep -h '^FAIL\|passed, ' $(LEAKAGE_BAD_DIR)/missing/leakage_SS.log $(LEAKAGE_BAD_DIR)/faulty/leakage_SS.log
+
+# Threshold-voltage swaps of the final layout by flavour, unit and cell type
+VT_SWAPS := $(LAYOUT)/15_vt_checked.txt
+
+.PHONY: vt-swaps vt-swaps-bad
+vt-swaps: $(VT_SWAPS) scripts/vt_swaps.py
+	@mkdir -p $(CHECKS)
+	@python3 scripts/vt_swaps.py $(VT_SWAPS) > $(CHECKS)/vt_swaps.txt || { cat $(CHECKS)/vt_swaps.txt; exit 1; }
+	@cat $(CHECKS)/vt_swaps.txt
+
+# A list whose second line swaps a cell for another function must fail on that line
+vt-swaps-bad: scripts/vt_swaps.py tests/cases/vt_swaps_bad.txt
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/vt_swaps.py tests/cases/vt_swaps_bad.txt > $(CHECKS)/vt_swaps_bad.txt 2>&1; then \
+	  echo "swap table passed a swap between two functions"; exit 1; fi
+	@grep '^FAIL swaps: line 2 ' $(CHECKS)/vt_swaps_bad.txt
+
 # Sign-off
 # One whole run at a time on this machine, since the checks of each run share its memory.
 SIGNOFF_CONFIG := signoff/pce.toml
@@ -241,7 +350,7 @@ SIGNOFF_CONFIG := signoff/pce.toml
 # step runs even after one has failed, and the figures are gathered in build/checks/final/figures.txt.
 FINAL_CHECKS := build/checks/final
 FINAL_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table worst-paths \
-  equivalence check-views pin-order
+  equivalence check-views pin-order leakage leakage-start vt-swaps
 SIGNOFF_THREADS := 4
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS :=
@@ -259,7 +368,8 @@ signoff: $(LAYOUT)/final.gds views
 	  { echo "signoff: $$verdict"; grep -h '^figures:' $(FINAL_CHECKS)/signoff.log; \
 	    grep -h '^pass\|^FAIL\|passed, \|Verdict' $(addprefix $(FINAL_CHECKS)/,$(addsuffix .log,$(FINAL_STEPS))); \
 	    cat $(LAYOUT)/final_summary.txt $(FINAL_CHECKS)/timing/clocks.txt $(FINAL_CHECKS)/timing/lane_bank.csv \
-	      $(FINAL_CHECKS)/timing/paths.txt; \
+	      $(FINAL_CHECKS)/timing/paths.txt $(FINAL_CHECKS)/leakage.log $(FINAL_CHECKS)/leakage-start.log \
+	      $(FINAL_CHECKS)/vt-swaps.log; \
 	  } > $(FINAL_CHECKS)/figures.txt 2>&1; \
 	  echo "figures in $(FINAL_CHECKS)/figures.txt"; \
 	  if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
@@ -373,7 +483,7 @@ $(CHECKS)/timing/clocks.txt $(CHECKS)/timing/lane_bank.csv &: $(CHECK_DEF) $(FUN
 	@(REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(CHECK_SPEF) \
 	  REPORT_CLOCKS=$(CHECKS)/timing/clocks_slow.txt REPORT_LANES=$(CHECKS)/timing/lane_bank_slow.csv \
 	  $(call open_timing_command,scripts/clock_lane_report.tcl) > $(CHECKS)/timing/report.log 2>&1) & slow=$$!; \
-	  (REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(CHECK_SPEF) REPORT_LIB_FILES="$(FAST_LIB_FILES)" \
+	  (REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(CHECK_SPEF) REPORT_LIB_FILES="$(FINAL_FAST_LIB_FILES)" \
 	  REPORT_CLOCKS=$(CHECKS)/timing/clocks_fast.txt REPORT_LANES=$(CHECKS)/timing/lane_bank_fast.csv \
 	  $(call open_timing_command,scripts/clock_lane_report.tcl) > $(CHECKS)/timing/report_fast.log 2>&1) & fast=$$!; \
 	  wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; \
@@ -405,8 +515,8 @@ worst-paths: $(CHECKS)/timing/paths.txt
 $(CHECKS)/timing/paths.txt: $(PATHS_INPUTS) $(FUNC_SDC) scripts/worst_paths.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	@($(call worst_paths,SS,setup,$(SS_LIBS) $(MACRO_LIBS),$(SIGNOFF_RUN)/parasitics/SS.spef,$(SIGNOFF_RUN)/report.json,$(@D)/paths_SS.txt)) & slow=$$!; \
-	  ($(call worst_paths,FF,hold,$(FF_LIBS) $(MACRO_LIBS),$(SIGNOFF_RUN)/parasitics/FF.spef,$(SIGNOFF_RUN)/report.json,$(@D)/paths_FF.txt)) & fast=$$!; \
+	@($(call worst_paths,SS,setup,$(FINAL_SS_LIBS) $(MACRO_LIBS),$(SIGNOFF_RUN)/parasitics/SS.spef,$(SIGNOFF_RUN)/report.json,$(@D)/paths_SS.txt)) & slow=$$!; \
+	  ($(call worst_paths,FF,hold,$(FINAL_FF_LIBS) $(MACRO_LIBS),$(SIGNOFF_RUN)/parasitics/FF.spef,$(SIGNOFF_RUN)/report.json,$(@D)/paths_FF.txt)) & fast=$$!; \
 	  wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; \
 	  [ $$slow_status -eq 0 ] || $(call paths_failed,$(@D)/paths_SS.txt); \
 	  [ $$fast_status -eq 0 ] || $(call paths_failed,$(@D)/paths_FF.txt)
@@ -415,11 +525,11 @@ $(CHECKS)/timing/paths.txt: $(PATHS_INPUTS) $(FUNC_SDC) scripts/worst_paths.tcl
 # The same script must fail on a missing SPEF, and on sign-off figures that disagree with the timing by 1 ps
 worst-paths-bad: $(PATHS_INPUTS) $(FUNC_SDC) scripts/worst_paths.tcl tests/cases/worst_paths_bad.tcl
 	@mkdir -p $(CHECKS)/paths_bad
-	@if $(call worst_paths,SS,setup,$(SS_LIBS) $(MACRO_LIBS),$(CHECKS)/paths_bad/missing.spef,$(SIGNOFF_RUN)/report.json,$(CHECKS)/paths_bad/missing_spef.txt); then \
+	@if $(call worst_paths,SS,setup,$(FINAL_SS_LIBS) $(MACRO_LIBS),$(CHECKS)/paths_bad/missing.spef,$(SIGNOFF_RUN)/report.json,$(CHECKS)/paths_bad/missing_spef.txt); then \
 	  echo "worst paths passed without a SPEF"; exit 1; fi
 	@grep -q '^FAIL input: .*missing.spef is missing' $(CHECKS)/paths_bad/missing_spef.txt || { echo "worst paths missed the SPEF"; exit 1; }
 	@tclsh tests/cases/worst_paths_bad.tcl $(SIGNOFF_RUN)/report.json $(CHECKS)/paths_bad/report.json
-	@if $(call worst_paths,SS,setup,$(SS_LIBS) $(MACRO_LIBS),$(SIGNOFF_RUN)/parasitics/SS.spef,$(CHECKS)/paths_bad/report.json,$(CHECKS)/paths_bad/figure.txt); then \
+	@if $(call worst_paths,SS,setup,$(FINAL_SS_LIBS) $(MACRO_LIBS),$(SIGNOFF_RUN)/parasitics/SS.spef,$(CHECKS)/paths_bad/report.json,$(CHECKS)/paths_bad/figure.txt); then \
 	  echo "worst paths passed a sign-off figure 1 ps away"; exit 1; fi
 	@grep -q '^FAIL func setup at SS, worst of all: .* differs from sign-off' $(CHECKS)/paths_bad/figure.txt \
 	  || { echo "worst paths missed the sign-off figure"; exit 1; }

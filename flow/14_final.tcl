@@ -6,7 +6,7 @@ read_spef $results/13_eco.spef
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-save_stage final
+save_stage 14_final
 
-detailed_route -check_only -output_drc $results/final_drc.rpt
-report_stage final $results/final_drc.rpt
+detailed_route -check_only -output_drc $results/14_final_drc.rpt
+report_stage 14_final $results/14_final_drc.rpt

@@ -7,6 +7,14 @@ synth = "build/flow/synth/synth.v"
 def = "build/flow/layout/final.def"
 gds = "build/flow/layout/final.gds"
 
+# The last stage only swaps cells for their twins of another threshold voltage: same footprint and pins, so no
+# cell moves and no wire changes.
+[frozen]
+start = "build/flow/layout/14_final.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "threshold-voltage swap for leakage on the routed layout"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
