@@ -5,10 +5,10 @@ pce,core_area_um2,41023.3
 pce,die_area_um2,41920.9
 pce,excepted_endpoints,0
 pce,exceptions,4
-pce,hold_slack_ns,0.00972
+pce,hold_slack_ns,0.008444
 pce,period_ns,1
-pce,power_mw,177.082
-pce,setup_slack_ns,0.054965
+pce,power_mw,175.65
+pce,setup_slack_ns,0.048721
 pce,synth_cells,100394
 pce,timed_endpoints,130524
 pce,wire_length_um,1.06787e+06
