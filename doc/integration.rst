@@ -90,6 +90,32 @@ static drop on VSS                          1.732% (12.1 mV), worst at the old-d
                                             register file of decode lane 0
 =========================================== ============================================== =========================
 
+Leakage and threshold voltage
+-----------------------------
+
+The standard cells come in three threshold-voltage flavours of the kit, all with the same footprints and pins. Most
+are RVT: the last layout stage swapped every cell whose paths had slack to spare to its RVT twin, and kept LVT or
+SLVT only on the paths near the setup limit and in the clock tree, whose buffers and clock gates are all LVT.
+
+============ ======== ========= ======================
+Flavour      Cells    Share     Of them in the clock
+                                tree and its gates
+============ ======== ========= ======================
+RVT          110,819  90.2%     none
+LVT          11,455   9.3%      4,063
+SLVT         529      0.4%      none
+============ ======== ========= ======================
+
+Leakage of the standard cells is 476.2 uW at SS (0.63 V, 100 C) and 44.2 uW at TT, against 1,862.8 and 204.3 uW
+before the swap (release 1.0). The 17 register files add 2,191.3 uW at every corner, from their one typical view.
+Each chip instance of the block therefore leaks about 2.67 mW at SS, or 2.24 mW at TT. These figures come from
+``make leakage`` (``scripts/leakage.tcl``), which reads the final layout with OpenSTA's power engine and the
+functional constraints' default activity. That engine reads the leakage of every cell but the flops low, by about
+14% of the standard-cell total at SS on release 1.0, so take the figures as a lower bound.
+
+The netlist and the timing views are timed with the Liberty files of all three flavours at each corner, and a chip
+timing session must read all three too.
+
 Clocks
 ------
 

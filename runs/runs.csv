@@ -28,3 +28,6 @@ signoff-4,final,41.7,0.0,-0.063,0,0,121865,62.7,signoff_make.rst
 grid-2,final,53.4,0.0,9.6,0,0,122803,62.8,grid.rst
 signoff-5,final,55.0,0.0,9.7,0,0,122803,62.8,signoff_final.rst
 signoff-6,final,55.0,0.0,9.7,0,0,122803,62.8,release_1.0.rst
+vt-check-1,15_vt_check,50.0,0.0,8.4,,,122803,62.8,leakage_recovery.rst
+signoff-part-1,final,,,,,,122803,62.8,leakage_recovery.rst
+signoff-record-1,final,48.7,0.0,8.4,,,122803,62.8,leakage_recovery.rst

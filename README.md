@@ -161,7 +161,8 @@ committed.
 | `make synth` | synthesis |
 | `make place` | floorplan, macros, pins, power grid, taps, scan swap, global placement, scan stitching, detailed placement |
 | `make timing-place` | timing at placement, both modes |
-| `make route`, `make gds` | clock tree, global and detailed routing, ECO, fill, and the GDS |
+| `make route`, `make fill` | clock tree, global and detailed routing, ECO, and fill (`14_final`) |
+| `make final`, `make gds` | the threshold-voltage swap that makes the final layout, and its GDS |
 | `make views` | hand-off views: LEF, netlist, SDC by mode, and Liberty and SPEF for each corner |
 | `make signoff` | the whole flow to GDS and views, the whole sign-off run, then the project's own checks on the final layout; figures in `build/checks/final/figures.txt` |
 | `make floorplan-picture` | the picture above, from the final layout (needs numpy and ImageMagick) |
@@ -170,5 +171,7 @@ committed.
 | `make pin-order` | the pin order of every edge from the layout, against `doc/pin_order.rst` |
 | `make lane-bank-table`, `make worst-paths` | the lane-to-bank table, and the worst paths of the sign-off run |
 | `make check-floorplan` | floorplan and scan rules of the placed design |
+| `make leakage`, `make leakage-start` | standard-cell leakage at SS and TT by flavour and group, of the final layout and of the filled layout before the swap |
+| `make vt-swaps`, `make vt-picture` | the swaps by flavour, unit and cell type, and the picture of the cells by flavour (`doc/images/pce_vt.png`) |
 | `make lanes` | short bench runs at 3, 5 and 6 lanes |
 | `bash .ci/run` | the CI checks, which are the test command of this repository (about 17 minutes) |
