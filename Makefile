@@ -326,6 +326,21 @@ leakage-bad: scripts/leakage.tcl tests/cases/leakage_bad.tcl
 	    || { echo "leakage missed $$name"; exit 1; }; done
 	@grep -h '^FAIL\|passed, ' $(LEAKAGE_BAD_DIR)/missing/leakage_SS.log $(LEAKAGE_BAD_DIR)/faulty/leakage_SS.log
 
+# The check of the swaps must stop on a list that names the wrong master for a cell. It runs at the fast corner on
+# the filled layout and its parasitics, which the stage left in the layout folder.
+VT_CHECK_BAD = $(CHECKS)/vt_check_bad
+
+.PHONY: vt-check-bad
+vt-check-bad: flow/15_vt_check.tcl tests/cases/vt_check_bad.tcl
+	@rm -rf $(VT_CHECK_BAD) && mkdir -p $(VT_CHECK_BAD)
+	@for file in 14_final.def 14_final.open.spef; do ln -s $(abspath $(LAYOUT))/$$file $(VT_CHECK_BAD)/$$file; done
+	@tclsh tests/cases/vt_check_bad.tcl $(VT_SWAPS) $(VT_CHECK_BAD)
+	@if $(layout_views) LIB_FILES="$(FINAL_FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(VT_CHECK_BAD) \
+	  SDC_FILE=$(FUNC_SDC) VT_CORNER=fast VT_SWAPS_IN=$(VT_CHECK_BAD)/swaps.txt VT_SWAPS_OUT=$(VT_CHECK_BAD)/checked.txt \
+	  $(OPENROAD) -no_init -no_splash -threads $(OPEN_THREADS) -exit flow/15_vt_check.tcl > $(VT_CHECK_BAD)/check.log 2>&1; then \
+	  echo "swap check passed a list with a wrong master"; exit 1; fi
+	@grep -F "$$(cat $(VT_CHECK_BAD)/expected)" $(VT_CHECK_BAD)/check.log || { tail -n 5 $(VT_CHECK_BAD)/check.log; exit 1; }
+
 # Threshold-voltage swaps of the final layout by flavour, unit and cell type
 VT_SWAPS := $(LAYOUT)/15_vt_checked.txt
 

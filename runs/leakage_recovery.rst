@@ -65,6 +65,10 @@ ruled out. The first full check left one slew violation behind: ``hold13109/Y``,
 SS, which a partial sign-off run (signoff-part-1) also found. The check now undoes the swap of any driver of a new
 slew or capacitance violation, and that swap was undone.
 
+The check stops on a swap list that names the wrong master for a cell (``make vt-check-bad``, which makes such a
+list from the stage's own and requires the error). It stops too if any guard is still broken after the rounds, or
+after 20 rounds; neither happened.
+
 The check measures the mean clock arrival, from which the port budgets count, on the layout before the swap.
 Sign-off measures it on the swapped layout, where it falls 1.0 ps later at the media output register, so sign-off
 reads func setup at SS as +48.7 ps where the check read +50.0.
