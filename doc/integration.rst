@@ -81,12 +81,12 @@ added 3 mW. The drop is static, fed from the bump points above, with a limit of 
 =========================================== ============================================== =========================
 Figure                                      Value                                          Run
 =========================================== ============================================== =========================
-power at TT, workload run                   177.1 mW                                       signoff-6, commit 435ff99
-of it, the 17 register files                144.8 mW                                       signoff-6, commit 435ff99
-of it, the 3 mW added to each register file 51.0 mW                                        signoff-6, commit 435ff99
-static drop on VDD                          1.784% (12.5 mV), worst at the clock buffer    signoff-6, commit 435ff99
-                                            beside count-table bank 2
-static drop on VSS                          1.732% (12.1 mV), worst at the old-dictionary  signoff-6, commit 435ff99
+power at TT, workload run                   175.65 mW                                      signoff-7, commit 754b7ad
+of it, the 17 register files                144.8 mW                                       signoff-7, commit 754b7ad
+of it, the 3 mW added to each register file 51.0 mW                                        signoff-7, commit 754b7ad
+static drop on VDD                          1.771% (12.4 mV), worst at the clock pin of    signoff-7, commit 754b7ad
+                                            count-table bank 2
+static drop on VSS                          1.730% (12.1 mV), worst at the old-dictionary  signoff-7, commit 754b7ad
                                             register file of decode lane 0
 =========================================== ============================================== =========================
 
@@ -139,12 +139,12 @@ the chip should hold the skew between the two clock ports below that figure at e
 =================================================== ================================== =========================
 Figure                                              Value                              Run
 =================================================== ================================== =========================
-``clk`` latency, port to registers, slow corner     308.1 to 357.1 ps, mean 331.0 ps   signoff-6, commit 435ff99
-``ctl_clk`` latency, port to registers, slow corner 331.8 to 332.6 ps                  signoff-6, commit 435ff99
-delay buffers ahead of the ``ctl_clk`` tree         12                                 signoff-6, commit 435ff99
-worst clk to ctl_clk slack, setup at SS             230.3 ps                           signoff-6, commit 435ff99
-worst ctl_clk to clk slack, setup at SS             495.2 ps                           signoff-6, commit 435ff99
-worst hold slack at FF, of any path                 9.7 ps                             signoff-6, commit 435ff99
+``clk`` latency, port to registers, slow corner     308.0 to 357.1 ps, mean 330.8 ps   signoff-7, commit 754b7ad
+``ctl_clk`` latency, port to registers, slow corner 331.8 to 332.5 ps                  signoff-7, commit 754b7ad
+delay buffers ahead of the ``ctl_clk`` tree         12                                 signoff-7, commit 754b7ad
+worst clk to ctl_clk slack, setup at SS             231.0 ps                           signoff-7, commit 754b7ad
+worst ctl_clk to clk slack, setup at SS             495.0 ps                           signoff-7, commit 754b7ad
+worst hold slack at FF, of any path                 8.4 ps                             signoff-7, commit 754b7ad
 =================================================== ================================== =========================
 
 Resets
@@ -215,7 +215,7 @@ All flip-flops are scan flip-flops, stitched after placement into one of 16 chai
 ``build/flow/layout/scan_chains.txt``. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 ======= =========== ================= ===============
-Chain   Clock       Flops (signoff-6) At ``scan_out``
+Chain   Clock       Flops (signoff-7) At ``scan_out``
 ======= =========== ================= ===============
 0       ``clk``     2,088             as shifted in
 1 to 14 ``clk``     2,089 each        inverted
@@ -295,5 +295,5 @@ What rests on an estimate
 ================== ========= =========================
 Figure             Value     Run
 ================== ========= =========================
-DRC windows judged 89 of 442 signoff-6, commit 435ff99
+DRC windows judged 89 of 442 signoff-7, commit 754b7ad
 ================== ========= =========================

@@ -6,7 +6,7 @@ Its setup slack at SS was +55.0 ps in func, and most paths had far more. The RVT
 footprint and pins and about a sixth of the leakage (SS Liberty, first leakage state: INVx1 961 pW RVT against
 6,158 pW LVT, SDFHx1 3,595 against 23,694 pW). We turned that spare slack into leakage with a stage on the routed
 database that swaps masters only, so that placement, clock tree and wiring stay as released. It met every target on
-the first full attempt, so the flow itself was not changed.
+the first full attempt (release_1.1.rst), so the flow itself was not changed.
 
 Method
 ------
@@ -171,7 +171,8 @@ write notify, input       67.1      62.6      281.6     281.9
 AXI4-Lite                 230.3     224.8     275.9     275.4
 ========================= ========= ========= ========= =========
 
-Sign-off's figures for every mode and corner are in release_1.1.rst. On the same layout, the partial run
+Sign-off's figures for every mode and corner, from the release run signoff-7, are in release_1.1.rst. On the same
+layout, the partial run
 signoff-record-1 (``--only electrical,slack,power --record``) gave setup +48.7 ps and hold +8.4 ps, both
 modes and corners passing, and power 175.65 mW at TT on the workload, against 177.08 mW for release 1.0. Leakage at
 TT accounts for 0.16 mW of the 1.43 mW saved. The rest is dynamic, since the RVT cells take less internal energy and
@@ -181,10 +182,11 @@ What stops further swaps
 ------------------------
 
 What is left in LVT and SLVT outside the clock tree, 7,392 and 529 cells, lies on the paths within about 60 ps of
-the setup limit. Those are the media output register's input from ``media_out_ready`` (+48.7 ps), the descriptor and
-write-notify inputs, the AXI4-Lite feed-through from ``axil_wvalid`` to ``axil_wready`` and the register paths
-that repair had already taken to SLVT, with their hold buffers. Their worst paths after the swap are in
-release_1.1.rst.
+the setup limit in the router's timer, or on the interfaces that reached their 7 ps margin in the check. Those
+interfaces are the media output register's input from ``media_out_ready`` (+48.7 ps in sign-off, 6.3 ps below
+release 1.0), the media outputs (-5.6 ps), the descriptor and write-notify inputs (-6.8 and -5.8 ps) and the
+AXI4-Lite feed-through from ``axil_awvalid`` to ``axil_wready`` (-5.5 ps). Each interface's worst path after the
+swap is in release_1.1.rst.
 
 Next
 ----

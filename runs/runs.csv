@@ -31,3 +31,4 @@ signoff-6,final,55.0,0.0,9.7,0,0,122803,62.8,release_1.0.rst
 vt-check-1,15_vt_check,50.0,0.0,8.4,,,122803,62.8,leakage_recovery.rst
 signoff-part-1,final,,,,,,122803,62.8,leakage_recovery.rst
 signoff-record-1,final,48.7,0.0,8.4,,,122803,62.8,leakage_recovery.rst
+signoff-7,final,48.7,0.0,8.4,0,0,122803,62.8,release_1.1.rst

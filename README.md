@@ -10,71 +10,91 @@ lane crossbar.
 ![Floorplan of the routed block](doc/images/pce_floorplan.png)
 
 The floorplan of the released layout, die 250.02 x 167.67 um, drawn by `flow/picture_floorplan.py` from the final DEF
-of sign-off run signoff-6 (commit 435ff99): page banks P0 to P7 in four facing pairs around the central crossbar
-channel, old dictionaries D0 to D3 on the west, count-table banks C0 to C3 on the east, the new dictionary N in the
-south-east band. Standard cells are coloured by unit, pins are marked outside the edge by interface (media on the
-south edge), and the M8/M9 supply straps are the thin red (VDD) and blue (VSS) lines.
+of sign-off run signoff-6 (commit 435ff99), whose placement release 1.1 keeps: page banks P0 to P7 in four facing
+pairs around the central crossbar channel, old dictionaries D0 to D3 on the west, count-table banks C0 to C3 on the
+east, the new dictionary N in the south-east band. Standard cells are coloured by unit, pins are marked outside the
+edge by interface (media on the south edge), and the M8/M9 supply straps are the thin red (VDD) and blue (VSS) lines.
+The cells of release 1.1 by threshold voltage are drawn in [doc/images/pce_vt.png](doc/images/pce_vt.png).
 
 ## Targets and results
 
-Release 1.0 is **signed off**: signoff-6, `make signoff` from a clean checkout of commit 435ff99, gave
-`SIGNOFF PASS pce: 29 passed` with both goals and the record check, and all ten of the project's own checks passed
-([runs/release_1.0.rst](runs/release_1.0.rst)). Commits after 435ff99 change only documents and run records. Every
-figure below comes from signoff-6; *own* marks the project's own scripts, run by the same `make signoff` on the same
-layout. TNS is 0 in every mode and corner.
+Release 1.1 is **signed off**: signoff-7, `make signoff` from a clean checkout of commit 754b7ad, gave
+`SIGNOFF PASS pce: 30 passed` with both goals, the record check and the frozen check, and all thirteen of the
+project's own checks passed ([runs/release_1.1.rst](runs/release_1.1.rst)). It is release 1.0's layout with 112,228
+cells swapped to a twin of another threshold voltage for leakage
+([runs/leakage_recovery.rst](runs/leakage_recovery.rst)). Commits after 754b7ad change only documents, run records
+and one test of the swap check (`make vt-check-bad`). Every figure below comes from signoff-7, with release 1.0's
+(signoff-6, commit 435ff99) beside it where the swap moved it; *own* marks the project's own scripts, run by the
+same `make signoff` on the same layout. TNS is 0 in every mode and corner.
 
-| Target | Limit | Measured (signoff-6) |
-|---|---|---|
-| Core clock `clk`, setup at SS, 5% OCV | 1,000 ps, uncertainty 30 ps | WNS +55.0 ps (func); shift +7,701.8 ps |
-| Setup at TT and FF | as above | +122.3 ps and +162.5 ps (func) |
-| Hold at SS, TT, FF | uncertainty 10 ps | +27.2, +15.2, +9.7 ps, both modes |
-| Control clock `ctl_clk`, setup at SS | 2,000 ps, uncertainty 60 ps | WNS +1,353.5 ps inside `ctl_clk`; crossings +230.3 ps (`clk` to `ctl_clk`), +495.2 ps (`ctl_clk` to `clk`) (own) |
-| Media input and output, SS | 650 ps outside | inputs +89.7 ps (`media_in_*`), +55.0 ps (`media_out_ready`); outputs +132.9 ps, +127.5 ps (own) |
-| Descriptor, SS | 450 ps outside | input +96.0 ps, output +168.1 ps (own) |
-| Completion, SS | 450 ps outside | input +292.8 ps, output +247.2 ps (own) |
-| Write notify, SS | 450 ps outside | input +67.1 ps, no output (own) |
-| AXI4-Lite, SS | 800 ps outside | +230.3 ps, the `axil_wvalid` to `axil_wready` feed-through (own) |
-| Clock-pin slew at TT | 60 ps | 33.7 ps |
-| Port-register skew against the mean | 50 ps on clk, 100 ps on ctl_clk (func) | 8.6 ps, 0.5 ps |
-| Static IR drop, each register file at 3 mW added to its Liberty power | 3% per rail | VDD 1.78%, VSS 1.73% |
-| DRC | no class beyond a stock block's | pass, 89 of 442 windows |
-| LVS | clean | pass, register files as black boxes |
-| Routing | no open, short or marker | 0, 0, 0; global route without overflow |
-| Power at TT, workload run | none stated | 177.1 mW, 144.8 mW of it in the register files |
-| Outline (goal at the RTL freeze) | die_area_um2 at most 41,921 | 41,920.9 um2, die 250.02 x 167.67 um |
-| Sustained rate at 4 lanes (goal) | 800 cycles a page | 688 (`bench_page_cycles`) |
-| SLVT share | at most 25% of cells | 2.8% (own) |
-| Cells | about 50,000 (estimate) | 100,394 in synthesis, 122,803 placed and routed (see the planned size in `doc/spec.rst`) |
-| Utilization | 52% at the start | 62.8% routed with scan, tree and repair (own) |
-| Page-bank read, any lane to any bank | at most 4 cycles | 4 for all 32 pairs, worst setup +450.9 ps at SS, worst hold +13.5 ps at FF (own) |
-| Count-table lookup | at most 5 cycles | 5, asserted in every bench run |
-| Coverage | 90% of lines and branches | 99.3% and 98.9% |
-| Mutants caught | 85%, 70% of control mutants | 90% (27 of 30), 85% (17 of 20) |
-| Scan | 16 chains, full scan | 16 of 16 chains shift on the final netlist, 31,388 flops (own) |
-| Four-state reset | no control output unknown | 12 of 12 outputs known (own) |
-| Equivalence, final netlist to RTL | equivalent | equivalent (sign-off's equiv and the own check) |
-| Hand-off views | agree with each other | 23 of 23 view checks (own) |
+| Target | Limit | Measured (signoff-7) | Release 1.0 |
+|---|---|---|---|
+| Core clock `clk`, setup at SS, 5% OCV | 1,000 ps, uncertainty 30 ps | WNS +48.7 ps (func); shift +7,642.0 ps | +55.0; +7,701.8 |
+| Setup at TT and FF | as above | +120.4 ps and +160.6 ps (func) | +122.3, +162.5 |
+| Hold at SS, TT, FF | uncertainty 10 ps | +24.7, +16.0, +8.4 ps, both modes | +27.2, +15.2, +9.7 |
+| Control clock `ctl_clk`, setup at SS | 2,000 ps, uncertainty 60 ps | WNS +1,354.5 ps inside `ctl_clk`; crossings +231.0 ps (`clk` to `ctl_clk`), +495.0 ps (`ctl_clk` to `clk`) (own) | +1,353.5; +230.3, +495.2 |
+| Media input and output, SS | 650 ps outside | inputs +88.8 ps (`media_in_*`), +48.7 ps (`media_out_ready`); outputs +133.8 ps, +121.9 ps (own) | +89.7, +55.0; +132.9, +127.5 |
+| Descriptor, SS | 450 ps outside | input +89.2 ps, output +169.3 ps (own) | +96.0, +168.1 |
+| Completion, SS | 450 ps outside | input +291.3 ps, output +249.0 ps (own) | +292.8, +247.2 |
+| Write notify, SS | 450 ps outside | input +61.3 ps, no output (own) | +67.1 |
+| AXI4-Lite, SS | 800 ps outside | +224.8 ps, the `axil_awvalid` to `axil_wready` feed-through (own) | +230.3 |
+| Standard-cell leakage | at least 40% below release 1.0 at SS (release 1.1) | 476.2 uW at SS, 44.2 uW at TT, 74.4% and 78.4% below release 1.0 (own); register files 2,191.3 uW more | 1,862.8, 204.3 uW |
+| Threshold-voltage mix | SLVT at most 25% of cells | RVT 90.2%, LVT 9.3% (4,063 of them the clock tree), SLVT 0.4% (own) | LVT 97.2%, SLVT 2.8% |
+| Clock-pin slew at TT | 60 ps | 33.1 ps | 33.7 |
+| Port-register skew against the mean | 50 ps on clk, 100 ps on ctl_clk (func) | 8.5 ps, 0.4 ps | 8.6, 0.5 |
+| Static IR drop, each register file at 3 mW added to its Liberty power | 3% per rail | VDD 1.77%, VSS 1.73% | 1.78%, 1.73% |
+| DRC | no class beyond a stock block's | pass, 89 of 442 windows | pass |
+| LVS | clean | pass, register files as black boxes | pass |
+| Routing | no open, short or marker | 0, 0, 0; wiring as in release 1.0 (frozen check, 23 of 23) | 0, 0, 0 |
+| Power at TT, workload run | no higher than release 1.0 (release 1.1) | 175.65 mW, 144.8 mW of it in the register files | 177.1 |
+| Outline (goal at the RTL freeze) | die_area_um2 at most 41,921 | 41,920.9 um2, die 250.02 x 167.67 um | same |
+| Sustained rate at 4 lanes (goal) | 800 cycles a page | 688 (`bench_page_cycles`) | same |
+| Cells | about 50,000 (estimate) | 100,394 in synthesis, 122,803 placed and routed (see the planned size in `doc/spec.rst`) | same |
+| Utilization | 52% at the start | 62.8% routed with scan, tree and repair (own) | same |
+| Page-bank read, any lane to any bank | at most 4 cycles | 4 for all 32 pairs, worst setup +280.6 ps at SS, worst hold +19.9 ps at FF (own) | 4; +450.9, +13.5 |
+| Count-table lookup | at most 5 cycles | 5, asserted in every bench run | same |
+| Coverage | 90% of lines and branches | 99.3% and 98.9% | same |
+| Mutants caught | 85%, 70% of control mutants | 90% (27 of 30), 85% (17 of 20) | same |
+| Scan | 16 chains, full scan | 16 of 16 chains shift on the final netlist, 31,388 flops (own) | same |
+| Four-state reset | no control output unknown | 12 of 12 outputs known (own) | same |
+| Equivalence, final netlist to RTL | equivalent | equivalent (sign-off's equiv and the own check) | same |
+| Hand-off views | agree with each other | 23 of 23 view checks (own) | same |
 
 The interface rows give each interface's worst path against its budget, the time that the chip takes outside the
 block, from `scripts/worst_paths.tcl` on sign-off's own parasitics; the paths themselves, with what would be tried if
-one needed margin, are in [runs/worst_paths.rst](runs/worst_paths.rst). The lane-to-bank table and the pin order of
+one needed margin, are in [runs/worst_paths.rst](runs/worst_paths.rst) for release 1.0, and their start and end
+points after the swap in [runs/release_1.1.rst](runs/release_1.1.rst). The lane-to-bank table and the pin order of
 every edge are hand-off documents in `doc/` ([doc/integration.rst](doc/integration.rst),
 [doc/pin_order.rst](doc/pin_order.rst)). The block is flat, so there is no hierarchy to time flat.
+
+## Release 1.1
+
+Release 1.1 is the layout, views and documents of commit 754b7ad, built and signed off by signoff-7
+([runs/release_1.1.rst](runs/release_1.1.rst)). After fill, the stage `15_vt_swap` swaps each cell whose paths have
+slack to spare to its RVT twin (and SLVT cells back to LVT), chosen in the router's timer and checked in OpenROAD as
+sign-off times the layout, with guards of 50 ps setup at SS, 7 ps hold at FF and at most 7 ps lost on any interface
+or crossing. The clock tree and clock gates keep their flavour. Sign-off's frozen check holds the result to the
+filled layout: no cell added, moved or removed, the clock tree, pins, pin order, outline and every wiring layer
+unchanged. `make signoff` in a clean checkout of 754b7ad rebuilds it, and its GDS, abstract LEF, netlist, Liberty
+and SPEF take the new cells. A chip timing session must read the Liberty files of all three flavours
+([doc/integration.rst](doc/integration.rst)).
 
 ## Release 1.0
 
 Release 1.0 is the layout, views and documents of commit 435ff99, built and signed off by signoff-6
-([runs/release_1.0.rst](runs/release_1.0.rst)). `make signoff` in a clean checkout of that commit rebuilds it: GDS,
+([runs/release_1.0.rst](runs/release_1.0.rst)), all LVT but 2.8% SLVT. `make signoff` in a clean checkout of that
+commit still rebuilds it: GDS,
 abstract LEF, the scan-inserted netlist, the SDC of each mode, and Liberty and SPEF for the slow, typical and fast
 corners, in `build/flow/`. The integration notes ([doc/integration.rst](doc/integration.rst)) give the outline and
 pins, supplies and bumps, power, clocks, resets, port budgets, scan and the views.
 
-Signed off by the sign-off command: function (bench, coverage, mutants, gate-level simulation, equivalence, rtl and
+Signed off by the sign-off command in both releases: function (bench, coverage, mutants, gate-level simulation, equivalence, rtl and
 structure checks), timing in both modes at SS, TT and FF with sign-off's extraction, clocks, electrical rules,
 placement, grid, routing, static IR drop, power, DRC on the command's sample of windows, LVS, both goals and the
-record. Checked by the project's own scripts in the same run: four-state reset, floorplan rules, SLVT share, scan
-shift through every chain, clock and port-register latency, the lane-to-bank table, the worst paths, equivalence of
-the final netlist, agreement of the views and the pin order.
+record, and in release 1.1 the frozen layout. Checked by the project's own scripts in the same run: four-state
+reset, floorplan rules, SLVT share, scan shift through every chain, clock and port-register latency, the
+lane-to-bank table, the worst paths, equivalence of the final netlist, agreement of the views and the pin order,
+and in release 1.1 leakage before and after the swap and the table of swaps.
 
 Estimates: the register files have only typical timing views (10% derate either way), their power is their typical
 Liberty power plus the requirements' 3 mW, and DRC and LVS take them as black boxes; DRC is judged on 89 of 442
@@ -87,9 +107,9 @@ Closed: the specification with the planned size, interface and review table (`do
 top-level bench; the whole RTL at full size with 17 macros, frozen at commit 962a203
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) with its outline as a goal of the locked limits; the constraints of
 both modes; synthesis; the layout stages from floorplan to GDS; the hand-off views and their agreement check; the
-pin order and lane-to-bank documents; the integration notes; `make signoff`; CI with coverage and mutants (18 of 18
-steps passed at commit 435ff99 in 17 min 20 s from a clean checkout with an empty HOME); release 1.0.
-signoff/pending is empty.
+pin order and lane-to-bank documents; the integration notes; `make signoff`; CI with coverage and mutants (21 of 21
+steps passed at commit 80b4b8a in 12 min 30 s from a clean checkout with an empty HOME); release 1.0; the leakage
+recovery by threshold-voltage swap, with its leakage script and record; release 1.1. signoff/pending is empty.
 
 Open:
 
@@ -98,6 +118,13 @@ Open:
 - The six surviving mutants below.
 
 ### Known misses and weaknesses
+
+- Leakage figures come from OpenSTA's power engine, which weighs Liberty leakage states as if the pins of each
+  condition were independent, so every cell but the flops reads low (about 14% of the standard-cell total at SS in
+  release 1.0, by each cell's Liberty average). The reduction compares the same engine on both layouts.
+- The swap check measures the mean clock arrival, from which port budgets count, before the swap, and read func
+  setup at SS as +50.0 ps where sign-off read +48.7 ps on the swapped layout.
+- Shift mode is not judged per swap, only by sign-off after it (setup slack over 7.6 ns).
 
 - Six mutants of sign-off's draw survive the bench. The dictionary test now ends with corner cases aimed at them
   (counts past the saturation value, narrow first words before long payloads, lookups shared by a lane's next lines,
