@@ -108,7 +108,7 @@ top-level bench; the whole RTL at full size with 17 macros, frozen at commit 962
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) with its outline as a goal of the locked limits; the constraints of
 both modes; synthesis; the layout stages from floorplan to GDS; the hand-off views and their agreement check; the
 pin order and lane-to-bank documents; the integration notes; `make signoff`; CI with coverage and mutants (21 of 21
-steps passed at commit 80b4b8a in 12 min 30 s from a clean checkout with an empty HOME); release 1.0; the leakage
+steps passed at commit a1d512f in 11 min 6 s from a clean checkout with an empty HOME); release 1.0; the leakage
 recovery by threshold-voltage swap, with its leakage script and record; release 1.1. signoff/pending is empty.
 
 Open:
@@ -201,4 +201,4 @@ committed.
 | `make leakage`, `make leakage-start` | standard-cell leakage at SS and TT by flavour and group, of the final layout and of the filled layout before the swap |
 | `make vt-swaps`, `make vt-picture` | the swaps by flavour, unit and cell type, and the picture of the cells by flavour (`doc/images/pce_vt.png`) |
 | `make lanes` | short bench runs at 3, 5 and 6 lanes |
-| `bash .ci/run` | the CI checks, which are the test command of this repository (about 17 minutes) |
+| `bash .ci/run` | the CI checks, which are the test command of this repository (about 12 minutes) |
