@@ -111,9 +111,9 @@ Descriptor
    * - ``[39:32]``
      - ``tag``
      - returned unchanged in the completion and the output header
-   * - other
-     -
-     - ignored
+   * - ``[31:29]``, ``[63:40]``
+     - reserved
+     - must be 0, or the page is refused as malformed (see "Malformed input")
 
 ``desc_ready`` is high when all of these hold: the core is out of reset, ``CONFIG.enable`` is 1, no page is
 being received on the media input port, and one of the two page slots is free. A page holds its slot from
@@ -212,13 +212,21 @@ A page is malformed when any of these holds:
 - ``media_in_last`` comes on a beat before the last beat that the header and line sizes call for (early end);
 - the beat that the header and line sizes call for as last does not carry ``media_in_last`` (late end);
 - an encoded line's tags call for a length other than its line size;
-- a dictionary index is not below the page's dictionary count.
+- a dictionary index is not below the page's dictionary count;
+- its descriptor has any reserved bit set (bits 31 to 29 or 63 to 40).
 
 The block receives a malformed page to its ``media_in_last`` beat in every case. After an early end, the
 lines still missing are taken as zero lines. After a late end, the beats up to and including the one with
 ``media_in_last`` are discarded. A wrong dictionary index decodes as the word 0. The page then passes through
-the block and sends no output page, and its completion has status 2 (or 1 if it was also aborted). The
-next page is not affected.
+the block and sends no output page, and its completion has status 2 (or 1 if it was also aborted), with
+``page_addr`` and ``tag`` returned as for any page. It is counted in ``PAGES_MALFORMED``. The next page is not
+affected.
+
+The reserved descriptor bits are checked from release 1.2 on. Releases 1.0 and 1.1 ignore them and rebuild such a
+page as any other. Release 1.2 accepts the descriptor as any other, takes the page's beats to ``media_in_last``
+and then refuses the page as malformed, so that a controller that writes a later descriptor format sees such
+pages refused rather than rebuilt with fields misread. A descriptor whose reserved bits are all 0 is handled
+exactly as in release 1.1. The ``ID`` register tells the releases apart.
 
 Registers
 ---------
@@ -243,8 +251,8 @@ write to it, or to a read-only register, changes nothing and answers SLVERR. Oth
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x50434501``
-     - block identifier and version
+     - ``0x50434502``
+     - ``[31:8]`` ``PCE`` in ASCII, ``[7:0]`` version: 2 from release 1.2, 1 in releases 1.0 and 1.1
    * - ``0x004``
      - ``CONFIG``
      - RW
