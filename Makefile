@@ -566,3 +566,66 @@ equivalence: $(CHECK_DEF)
 # Commands of the tools, for CI to find them before it starts
 tool-commands:
 	@echo $(TOOL_COMMANDS)
+
+# Release 1.2 as an ECO on release 1.1's final layout
+# The RTL and the bench stay frozen. eco/ holds the change as patches, which are applied to copies under build/eco.
+ECO := build/eco
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
+ECO_BENCH_FILES := $(patsubst tb/%,$(ECO)/tb/%,$(BENCH_FILES))
+ECO_NETLIST := $(ECO)/synth/synth.v
+
+.PHONY: eco-rtl eco-bench eco-synth
+eco-rtl: $(ECO)/rtl/patched
+eco-bench: $(ECO)/tb/patched
+eco-synth: $(ECO_NETLIST)
+
+$(KEYS)/eco_rtl.key: $(wildcard rtl/*.sv) eco/rtl.patch
+$(ECO)/rtl/patched: $(KEYS)/eco_rtl.key
+	@rm -rf $(ECO)/rtl && mkdir -p $(ECO) && cp -r rtl $(ECO)/rtl
+	@patch --fuzz=0 --no-backup-if-mismatch -s -d $(ECO) -p1 < eco/rtl.patch
+	@cd $(ECO) && sha256sum rtl/*.sv > rtl/patched.new && mv rtl/patched.new rtl/patched
+
+$(KEYS)/eco_bench.key: $(shell find tb -type f) eco/bench.patch
+$(ECO)/tb/patched: $(KEYS)/eco_bench.key
+	@rm -rf $(ECO)/tb && mkdir -p $(ECO) && cp -r tb $(ECO)/tb
+	@patch --fuzz=0 --no-backup-if-mismatch -s -d $(ECO) -p1 < eco/bench.patch
+	@cd $(ECO) && find tb -type f ! -name patched -print0 | sort -z | xargs -0 sha256sum > tb/patched.new && mv tb/patched.new tb/patched
+
+$(KEYS)/eco_synth.key: $(ECO)/rtl/patched $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC)
+$(ECO_NETLIST): $(KEYS)/eco_synth.key
+	@mkdir -p $(ECO)/synth
+	@echo synthesis eco; $(call synth_command,$(ECO)/synth,pce,$(ECO_RTL_FILES),$(FUNC_SDC))
+
+# The ECO stages, from release 1.1's final layout: the changed registers' cones in the patched netlist, their
+# import with placement and global route, detailed route, and repair and fill
+ECO_LAYOUT := $(ECO)/layout
+ECO_START := $(LAYOUT)/final.odb
+ECO_REGISTERS := eco/registers.txt
+ECO_COMMON := $(ROUTE_COMMON) flow/eco_common.tcl
+eco_stage = FAST_LIB_FILES="$(FINAL_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(FINAL_TYPICAL_LIB_FILES)" \
+  ECO_START=$(ECO_START) ECO_CONES=$(ECO_LAYOUT)/cones.txt \
+  $(call pnr_final_command,$(ECO_LAYOUT),$(ECO_NETLIST),$(FUNC_SDC),flow/$(1).tcl)
+
+.PHONY: eco-edit
+eco-edit: $(ECO_LAYOUT)/20_eco_edit.def
+
+$(ECO_LAYOUT)/cones.txt: $(ECO_NETLIST) $(ECO_REGISTERS) flow/eco_cones.py
+	@mkdir -p $(@D)
+	@python3 flow/eco_cones.py $(ECO_NETLIST) $(ECO_REGISTERS) $@
+
+$(KEYS)/20_eco_edit.key: flow/20_eco_edit.tcl $(ECO_COMMON) $(ECO_LAYOUT)/cones.txt $(LAYOUT)/final.def
+$(ECO_LAYOUT)/20_eco_edit.def: $(KEYS)/20_eco_edit.key
+	@mkdir -p $(ECO_LAYOUT)
+	@echo layout 20_eco_edit; $(call eco_stage,20_eco_edit)
+
+.PHONY: eco-route eco-final
+eco-route: $(ECO_LAYOUT)/21_eco_route.def
+eco-final: $(ECO_LAYOUT)/final.def
+
+$(KEYS)/21_eco_route.key: flow/21_eco_route.tcl $(ECO_COMMON) $(ECO_LAYOUT)/20_eco_edit.def
+$(ECO_LAYOUT)/21_eco_route.def: $(KEYS)/21_eco_route.key
+	@echo layout 21_eco_route; $(call eco_stage,21_eco_route)
+
+$(KEYS)/22_eco_final.key: flow/22_eco_final.tcl $(ECO_COMMON) $(ECO_LAYOUT)/21_eco_route.def
+$(ECO_LAYOUT)/final.def: $(KEYS)/22_eco_final.key
+	@echo layout 22_eco_final; $(call eco_stage,22_eco_final)
