@@ -52,11 +52,13 @@ def rgb(colour):
     return numpy.array([int(colour[i:i + 2], 16) for i in (1, 3, 5)], dtype=float)
 
 
-# Cell sizes and classes from the LEFs
+# Cell sizes, classes and output pins from the LEFs
 sizes = {}
 blocks = set()
+outputs = set()
 for lef in LEF_FILES:
     macro = None
+    pin = None
     with open(lef) as file:
         for line in file:
             words = line.split()
@@ -66,6 +68,10 @@ for lef in LEF_FILES:
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif len(words) >= 2 and words[:2] == ["CLASS", "BLOCK"] and macro:
                 blocks.add(macro)
+            elif len(words) >= 2 and words[0] == "PIN" and macro:
+                pin = words[1]
+            elif len(words) >= 2 and words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
+                outputs.add((macro, pin))
             elif len(words) >= 2 and words[0] == "END" and words[1] == macro:
                 macro = None
 
@@ -74,7 +80,9 @@ for lef in LEF_FILES:
 die = None
 dbu = None
 component_text = []
+net_text = []
 in_components = False
+in_nets = False
 with open(DEF_FILE) as file:
     for line in file:
         words = line.split()
@@ -85,6 +93,13 @@ with open(DEF_FILE) as file:
                 in_components = False
             else:
                 component_text.append(line)
+        elif in_nets:
+            if words[:2] == ["END", "NETS"]:
+                in_nets = False
+            else:
+                net_text.append(line)
+        elif words[0] == "NETS":
+            in_nets = True
         elif words[0] == "UNITS":
             dbu = float(words[3])
         elif words[0] == "DIEAREA":
@@ -94,6 +109,25 @@ with open(DEF_FILE) as file:
 if dbu is None or die is None or not component_text:
     fail(f"{DEF_FILE} lacks its units, die or components")
 die = [value / dbu for value in die]
+
+# The clock tree is every driver of a net of type CLOCK, as the threshold-voltage swap stage takes it: the tree's
+# buffers and the clock gates.
+masters = {}
+for statement in "".join(component_text).split(";"):
+    words = statement.split()
+    if len(words) >= 3 and words[0] == "-":
+        masters[words[1].replace("\\", "")] = words[2]
+clock_cells = set()
+connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+for statement in "".join(net_text).split(";"):
+    if not re.search(r"\+\s*USE\s+CLOCK\b", statement):
+        continue
+    for instance, pin in connection.findall(statement):
+        instance = instance.replace("\\", "")
+        if (masters.get(instance), pin) in outputs:
+            clock_cells.add(instance)
+if not clock_cells:
+    fail(f"{DEF_FILE} has no driver on a net of type CLOCK")
 
 location = re.compile(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 cells = {}
@@ -132,7 +166,7 @@ for statement in "".join(component_text).split(";"):
             continue
         suffix = flavour.group(1)
         counts[suffix] += 1
-        if name.startswith(("clkbuf", "clkload")) or master.startswith("ICG"):
+        if name in clock_cells:
             clock_counts[suffix] += 1
             layer = suffix + " clock"
         else:

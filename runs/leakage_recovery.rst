@@ -17,14 +17,14 @@ in five steps (``make final``):
 ============ =========== ================================================================================
 Step         Tool        What it does
 ============ =========== ================================================================================
-15_vt_hold   laypnr      at FF, tries each register's swap alone and lists those that would take hold under
+15_vt_hold   router      at FF, tries each register's swap alone and lists those that would take hold under
                          8 ps; none did
-15_vt_swap   laypnr      at SS, SLVT to LVT, then LVT to RVT, one cell at a time from the most slack down;
+15_vt_swap   router      at SS, SLVT to LVT, then LVT to RVT, one cell at a time from the most slack down;
                          a swap stands if every path through the cell keeps 60 ps of setup slack and its hold
                          slack stays over 8 ps or does not fall
 15_vt_check  OpenROAD    at SS, then at FF, timed as sign-off times the layout; undoes the swaps on every path
                          that breaks a guard, round by round, until none does
-15_vt_apply  laypnr      takes the checked list into the database, writes ``final``, checks the wiring
+15_vt_apply  router      takes the checked list into the database, writes ``final``, checks the wiring
 ============ =========== ================================================================================
 
 Only footprint-equal twins are swapped, found by name (``_L``, ``_R``, ``_SL``) and checked in both the LEF and the
@@ -33,11 +33,11 @@ Liberty of the corner. The clock tree keeps its flavour: every driver of a net o
 may swap. Their clock pin load falls slightly (SDFHx1 CLK 0.540 fF LVT, 0.520 fF RVT at FF), which the check and
 sign-off time.
 
-The check runs in OpenROAD because laypnr's timer did not agree with sign-off. On the filled layout of release 1.0,
-with the same constraints and parasitics, laypnr read func setup at SS as +65.6 ps where sign-off read +55.0, the
+The check runs in OpenROAD because the router's timer did not agree with sign-off. On the filled layout of release 1.0,
+with the same constraints and parasitics, the router read func setup at SS as +65.6 ps where sign-off read +55.0, the
 output paths up to 48 ps worse and the control clock's register paths at +185.6 ps against +1,353.5 ps. OpenROAD,
 set up as ``scripts/worst_paths.tcl`` is, read every interface and crossing exactly as sign-off did on release 1.0.
-It takes about 150 ms to retime after a single swap, though, against a few ms in laypnr, so laypnr chooses and
+It takes about 150 ms to retime after a single swap, though, against a few ms in the router, so the router chooses and
 OpenROAD judges.
 
 Guards
@@ -52,15 +52,15 @@ The check holds, in OpenROAD's timing:
 - hold at least 7 ps at FF (2 ps over the target) and at SS, unless it was lower before;
 - no new slew or capacitance violation, since an RVT cell drives more weakly than its LVT twin.
 
-laypnr's setup guard of 60 ps stands 10 ps over the check's because its timer read the port paths up to 10 ps too
+The router's setup guard of 60 ps stands 10 ps over the check's because its timer read the port paths up to 10 ps too
 well. Shift mode is not judged per swap. Its setup slack was +7,701.8 ps on a 10 ns clock, over six times the
 longest data path at SS, and its hold paths are the scan and data paths that func already times at both corners.
 Sign-off times both modes after the swap.
 
-Each guard was set from a run. A first attempt decided everything in laypnr with both corners in one session, and
+Each guard was set from a run. A first attempt decided everything in the router with both corners in one session, and
 stopped when an interface fell below its floor on paths with no swapped cell; that led to the check in OpenROAD. A
 hold guard of 15 ps at FF then ruled out 9,348 of 31,674 registers, because hold repair had left many ends between
-8 and 15 ps; at 8 ps, under the worst hold slack before the swap (9.6 ps in laypnr, 9.7 in sign-off), none was
+8 and 15 ps; at 8 ps, under the worst hold slack before the swap (9.6 ps in the router, 9.7 in sign-off), none was
 ruled out. The first full check left one slew violation behind: ``hold13109/Y``, 382.6 ps against a 320 ps limit at
 SS, which a partial sign-off run (signoff-part-1) also found. The check now undoes the swap of any driver of a new
 slew or capacitance violation, and that swap was undone.
@@ -76,7 +76,7 @@ reads func setup at SS as +48.7 ps where the check read +50.0.
 Swaps
 -----
 
-``make vt-swaps`` (``scripts/vt_swaps.py``) on the final layout. laypnr's pass took 2,954 SLVT cells to LVT and
+``make vt-swaps`` (``scripts/vt_swaps.py``) on the final layout. The router's pass took 2,954 SLVT cells to LVT and
 112,099 LVT cells to RVT, and left 424 and 6,217 untouched on its guards. The check undid 1,345 of the resulting
 113,573 swaps at SS, for the setup guard, the interface margins and the slew violation together: 1,265 in its
 first round and 80 in ten more. At FF it undid none.
