@@ -120,3 +120,56 @@ specification was written. Test names are bench runs (``+test=...``) or make tar
      - low
      - Every read returns its word index with the data, and readers place words by index.
      - Every run (output checked beat by beat)
+
+Release 1.2
+-----------
+
+The change of release 1.2 (reserved descriptor bits refuse the page as malformed, ``ID`` version 2) and its plan as an
+ECO on release 1.1's routed layout were reviewed the same way, before the patches were written. Rows E1 to E5 are its
+findings. The logic cases that showed no fault were an abort at each point of a page with reserved bits set, reserved
+bits on a page whose header is also malformed, a core or control reset between acceptance and completion,
+``CONFIG.enable`` falling, and a clean page directly after a refused one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan had only an RTL patch. The frozen bench never sets a reserved bit, so a mutant that puts back the
+       constant 0 survives, and its ``ID`` check expects ``0x50434501``.
+     - high
+     - ``eco/bench.patch`` changes the model and the bench: every reserved bit set alone somewhere in the runs, several at
+       once, with an abort at several points, with a malformed header, a refused page followed by a clean one, and the
+       ``ID`` read.
+     - Bench runs of level ``pce_eco`` on the patched copies, with its coverage and mutants
+   * - E2
+     - The start layout is filled, so no site is free for a new cell while every other cell is locked.
+     - medium
+     - The ECO stage takes every filler out, legalizes the new cells with the start cells locked, and puts back each
+       filler that no new cell covers. The gaps left beside the new cells get fillers of the start's kind.
+     - ``make eco-edit``, and sign-off's ``frozen`` placement check of level ``pce_eco``
+   * - E3
+     - The new cones would be joined to the reserved ports' input buffers before those buffers exist.
+     - low
+     - The stage gives each unread reserved port its input buffer while it resolves the cones' boundary signals, before
+       any gate is joined.
+     - ``make eco-edit`` (27 input buffers on ``desc_data``)
+   * - E4
+     - A repair after the incremental route would leave its new cells unrouted.
+     - low
+     - Slew, capacitance, hold and sizing repairs run on estimated wires before the route. The routed stage only
+       reports, and stops on a miss.
+     - ``make eco-final`` and sign-off's timing and routing checks of level ``pce_eco``
+   * - E5
+     - The plan gave no capture latency for the two changed ``slot_malformed`` registers, and no release 1.1 figure for
+       the ``ctl_clk`` to ``clk`` crossing.
+     - low
+     - The budgets of the new paths are taken from the layout's own timing (``slot_malformed`` clocked at about 298 ps
+       at SS), and both crossings are compared with release 1.1's worst paths (clk to ctl_clk +231.0 ps, ctl_clk to clk
+       +495.0 ps).
+     - ``make worst-paths`` on each level

@@ -118,8 +118,8 @@ Descriptor
 ``desc_ready`` is high when all of these hold: the core is out of reset, ``CONFIG.enable`` is 1, no page is
 being received on the media input port, and one of the two page slots is free. A page holds its slot from
 the cycle its descriptor is accepted until its completion is queued, which is after the sink has taken its
-last output beat. So at most two pages are in flight, and a third
-descriptor waits.
+last output beat, or, for a page that sends none, once its passes and its turn at the packer are over. So at most
+two pages are in flight, and a third descriptor waits.
 
 After a descriptor has been accepted, the block takes that page's beats on the media input port, and only
 those, up to and including the beat with ``media_in_last``. It takes at most one beat every second cycle, which is
@@ -172,7 +172,8 @@ intervenes (see "Resets").
 
 Status ``aborted`` takes precedence over ``malformed``. A completion with status 0 always follows a full
 output page. ``build_capped`` and ``encode_capped`` never change the correctness of the output page,
-only how well it is compressed.
+only how well it is compressed. A page that sends no output page still runs its passes, so these two bits
+report them as for any page, while ``size_class``, ``dict_count``, ``headroom_short`` and ``beats`` are 0.
 
 Media output
 ------------
@@ -202,6 +203,10 @@ An aborted page:
 - in the 3 edges between, does either, and the completion tells which;
 - gets exactly one completion with status 1, whose ``beats`` field tells the controller how many beats it
   sent, so that it can discard them.
+
+A page refused as malformed sends no output page, so its completion is offered a few edges before the first beat
+of its output page would have been. A notify after that offer is not matched, as for any page, and the completion
+keeps status 2.
 
 Malformed input
 ---------------
