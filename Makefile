@@ -14,9 +14,10 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(FUNC_SDC)
 
 include tools/tools.mk
 
-# Layout that the project's checks read, the placed one unless make is given another
+# Layout that the project's checks read, the placed one unless make is given another, and the RTL that it implements
 CHECK_DEF := $(LAYOUT)/9_detail_place.def
 CHECK_SPEF := $(basename $(CHECK_DEF)).spef
+CHECK_RTL_FILES := $(RTL_FILES)
 
 .PHONY: synth floorplan place timing-place layout-picture check-floorplan check-floorplan-bad FORCE
 
@@ -361,33 +362,46 @@ vt-swaps-bad: scripts/vt_swaps.py tests/cases/vt_swaps_bad.txt
 # One whole run at a time on this machine, since the checks of each run share its memory.
 SIGNOFF_CONFIG := signoff/pce.toml
 
-# make signoff runs the whole command on the final layout, then the project's own checks on that layout. Every
-# step runs even after one has failed, and the figures are gathered in build/checks/final/figures.txt.
+# make signoff signs off both levels, one after the other: pce, the layout of release 1.1, and pce_eco, its ECO to
+# release 1.2. Each runs the whole command on its final layout, then the project's own checks on that layout. Every
+# step runs even after one has failed, and each level's figures are gathered in its checks folder, figures.txt.
 FINAL_CHECKS := build/checks/final
 FINAL_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table worst-paths \
   equivalence check-views pin-order leakage leakage-start vt-swaps
+FINAL_STEP_VARIABLES := CHECK_DEF=$(LAYOUT)/final.def CHECK_SPEF=$(LAYOUT)/13_eco.spef
+FINAL_FIGURES = $(LAYOUT)/final_summary.txt $(FINAL_CHECKS)/timing/clocks.txt $(FINAL_CHECKS)/timing/lane_bank.csv \
+  $(FINAL_CHECKS)/timing/paths.txt $(FINAL_CHECKS)/leakage.log $(FINAL_CHECKS)/leakage-start.log $(FINAL_CHECKS)/vt-swaps.log
 SIGNOFF_THREADS := 4
-# --record renews runs/signoff.csv
+# --record renews the record of the level's figures under runs/
 SIGNOFF_FLAGS :=
 
-signoff: $(LAYOUT)/final.gds views
-	@rm -rf $(FINAL_CHECKS) && mkdir -p $(FINAL_CHECKS)
+# One level: configuration, checks folder, steps, the variables that point the steps at its layout, figure files
+define signoff_level
+	@rm -rf $(2) && mkdir -p $(2)
 	@failed=""; \
-	  signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) > $(FINAL_CHECKS)/signoff.log 2>&1; \
-	  verdict="$$(tail -n 1 $(FINAL_CHECKS)/signoff.log)"; echo "$$verdict"; \
-	  case "$$verdict" in "SIGNOFF PASS" | "SIGNOFF PASS "*) ;; *) failed="$$failed signoff" ;; esac; \
-	  for step in $(FINAL_STEPS); do \
-	    if $(MAKE) --no-print-directory CHECK_DEF=$(LAYOUT)/final.def CHECK_SPEF=$(LAYOUT)/13_eco.spef CHECKS=$(FINAL_CHECKS) \
-	      $$step > $(FINAL_CHECKS)/$$step.log 2>&1; then echo "pass $$step"; \
-	    else echo "FAIL $$step: see $(FINAL_CHECKS)/$$step.log"; failed="$$failed $$step"; fi; done; \
-	  { echo "signoff: $$verdict"; grep -h '^figures:' $(FINAL_CHECKS)/signoff.log; \
-	    grep -h '^pass\|^FAIL\|passed, \|Verdict' $(addprefix $(FINAL_CHECKS)/,$(addsuffix .log,$(FINAL_STEPS))); \
-	    cat $(LAYOUT)/final_summary.txt $(FINAL_CHECKS)/timing/clocks.txt $(FINAL_CHECKS)/timing/lane_bank.csv \
-	      $(FINAL_CHECKS)/timing/paths.txt $(FINAL_CHECKS)/leakage.log $(FINAL_CHECKS)/leakage-start.log \
-	      $(FINAL_CHECKS)/vt-swaps.log; \
-	  } > $(FINAL_CHECKS)/figures.txt 2>&1; \
-	  echo "figures in $(FINAL_CHECKS)/figures.txt"; \
-	  if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	  signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(1) > $(2)/signoff.log 2>&1; \
+	  verdict="$$$$(tail -n 1 $(2)/signoff.log)"; echo "$$$$verdict"; \
+	  case "$$$$verdict" in "SIGNOFF PASS" | "SIGNOFF PASS "*) ;; *) failed="$$$$failed signoff" ;; esac; \
+	  for step in $(3); do \
+	    if $(MAKE) --no-print-directory $(4) CHECKS=$(2) $$$$step > $(2)/$$$$step.log 2>&1; then echo "pass $$$$step"; \
+	    else echo "FAIL $$$$step: see $(2)/$$$$step.log"; failed="$$$$failed $$$$step"; fi; done; \
+	  { echo "signoff: $$$$verdict"; grep -h '^figures:' $(2)/signoff.log; \
+	    grep -h '^pass\|^FAIL\|passed, \|Verdict' $(addprefix $(2)/,$(addsuffix .log,$(3))); \
+	    cat $(5); \
+	  } > $(2)/figures.txt 2>&1; \
+	  echo "figures in $(2)/figures.txt"; \
+	  if [ -n "$$$$failed" ]; then echo "make signoff $(notdir $(basename $(1))) failed:$$$$failed"; exit 1; fi
+endef
+
+.PHONY: signoff-pce signoff-eco
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-pce || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  exit $$status
+
+signoff-pce: $(LAYOUT)/final.gds views
+	$(call signoff_level,$(SIGNOFF_CONFIG),$(FINAL_CHECKS),$(FINAL_STEPS),$(FINAL_STEP_VARIABLES),$(FINAL_FIGURES))
 
 signoff-early: $(LAYOUT)/9_detail_place.def
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $<
@@ -425,7 +439,7 @@ reset_x = $(call reset_sim_command,reset_x_tb,$(1) $(MODEL_FILES) scripts/reset_
 
 check-reset-x:
 	@mkdir -p $(CHECKS)/reset
-	@$(call reset_x,$(RTL_FILES),$(CHECKS)/reset/reset_x.log); status=$$?; \
+	@$(call reset_x,$(CHECK_RTL_FILES),$(CHECKS)/reset/reset_x.log); status=$$?; \
 	  grep '^pass\|^FAIL\|passed, ' $(CHECKS)/reset/reset_x.log; \
 	  [ $$status -eq 0 ] && grep -q '^[0-9]* passed, 0 failed$$' $(CHECKS)/reset/reset_x.log
 
@@ -556,7 +570,7 @@ equivalence: $(CHECK_DEF)
 	@NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$(CHECKS)/equivalence/placed.v \
 	  $(call open_layout_command,scripts/write_netlist.tcl) > $(CHECKS)/equivalence/netlist.log 2>&1
 	@tclsh scripts/remove_port.tcl $(CHECKS)/equivalence/placed.v scan_out $(CHECKS)/equivalence/inputs/netlist.v
-	@$(call reference_command,$(RTL_FILES),$(CHECKS)/equivalence/inputs/reference.v,$(CHECKS)/equivalence/reference.log)
+	@$(call reference_command,$(CHECK_RTL_FILES),$(CHECKS)/equivalence/inputs/reference.v,$(CHECKS)/equivalence/reference.log)
 	@if [ -d $(SYNTH_STAGES) ]; then cp -r $(SYNTH_STAGES) $(CHECKS)/equivalence/inputs/stages; \
 	  else echo "no synthesis stages in $(SYNTH_STAGES), so the search has no hints"; fi
 	@$(call equivalence_command,$(CHECKS)/equivalence); status=$$?; \
@@ -629,3 +643,82 @@ $(ECO_LAYOUT)/21_eco_route.def: $(KEYS)/21_eco_route.key
 $(KEYS)/22_eco_final.key: flow/22_eco_final.tcl $(ECO_COMMON) $(ECO_LAYOUT)/21_eco_route.def
 $(ECO_LAYOUT)/final.def: $(KEYS)/22_eco_final.key
 	@echo layout 22_eco_final; $(call eco_stage,22_eco_final)
+
+# GDS and hand-off views of the ECO's final layout, made as those of release 1.1
+ECO_VIEWS := $(ECO)/views
+ECO_VIEW_SDC := $(ECO_VIEWS)/func_without_drivers.sdc
+
+.PHONY: eco-gds eco-views
+eco-gds: $(ECO_LAYOUT)/final.gds
+eco-views: $(ECO_LAYOUT)/final.gds $(ECO_VIEWS)/pce.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(corner)/pce.lib)
+
+$(KEYS)/eco_gds.key: $(ECO_LAYOUT)/final.def flow/15_gds.py
+$(ECO_LAYOUT)/final.gds: $(KEYS)/eco_gds.key
+	@echo gds eco; $(KLAYOUT) -zz -r flow/15_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(ECO_LAYOUT)/final.def -rd top=pce \
+	  -rd lefs="$(TECH_LEF) $(FINAL_CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
+	  > $(ECO_LAYOUT)/15_gds.log 2>&1
+
+$(KEYS)/eco_views.key: flow/16_views.tcl $(FLOW_COMMON) $(SHIFT_SDC) $(ECO_LAYOUT)/final.def
+$(ECO_VIEWS)/pce.lef $(ECO_VIEWS)/pce.v $(ECO_VIEWS)/pce_func.sdc $(ECO_VIEWS)/pce_shift.sdc &: $(KEYS)/eco_views.key
+	@mkdir -p $(ECO_VIEWS)
+	@echo views eco; FINAL_DATABASE=$(ECO_LAYOUT)/final.odb MODE_SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)" \
+	  $(call pnr_final_command,$(ECO_VIEWS),$(ECO_NETLIST),$(FUNC_SDC),flow/16_views.tcl)
+
+$(ECO_VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(KEYS)/eco_timing_view.key: flow/16_timing_view.tcl $(ROUTE_COMMON) $(ECO_VIEW_SDC) $(ECO_LAYOUT)/final.def
+$(ECO_VIEWS)/%/pce.lib $(ECO_VIEWS)/%/pce.spef: $(KEYS)/eco_timing_view.key
+	@mkdir -p $(ECO_VIEWS)/$*
+	@echo views eco $*; FINAL_DATABASE=$(ECO_LAYOUT)/final.odb VIEW_CORNER=$* \
+	  FAST_LIB_FILES="$(FINAL_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(FINAL_TYPICAL_LIB_FILES)" \
+	  $(call pnr_final_command,$(ECO_VIEWS)/$*,$(ECO_NETLIST),$(ECO_VIEW_SDC),flow/16_timing_view.tcl)
+
+# Sign-off of the ECO, level pce_eco, and the project's checks of its final layout
+ECO_CONFIG := signoff/pce_eco.toml
+ECO_CHECKS := build/checks/eco
+ECO_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table worst-paths \
+  equivalence check-views pin-order leakage eco-cells
+ECO_STEP_VARIABLES := CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SPEF=$(ECO_LAYOUT)/21_eco_route.spef \
+  CHECK_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO)/synth/stages SIGNOFF_RUN=build/signoff/pce_eco \
+  VIEWS=$(ECO_VIEWS) VIEW_DEF=$(ECO_LAYOUT)/final.def LEAKAGE_DEF=$(ECO_LAYOUT)/final.def
+ECO_FIGURES = $(ECO_LAYOUT)/final_summary.txt $(ECO_CHECKS)/timing/clocks.txt $(ECO_CHECKS)/timing/lane_bank.csv \
+  $(ECO_CHECKS)/timing/paths.txt $(ECO_CHECKS)/leakage.log $(ECO_CHECKS)/eco-cells.log
+
+signoff-eco: $(ECO)/rtl/patched $(ECO)/tb/patched eco-views
+	$(call signoff_level,$(ECO_CONFIG),$(ECO_CHECKS),$(ECO_STEPS),$(ECO_STEP_VARIABLES),$(ECO_FIGURES))
+
+# Cells and nets that the ECO changed, against its start: no start cell moved or resized, no register added, cells
+# removed only from the replaced cones, and the frozen table's exceptions equal to them
+ECO_CELLS = python3 scripts/eco_cells.py $(LAYOUT)/final.def $(1) $(ECO_LAYOUT)/20_eco_removed.txt \
+  $(ECO_LAYOUT)/20_eco_nets.txt $(ECO_CONFIG)
+
+.PHONY: eco-cells eco-cells-bad
+eco-cells: $(ECO_LAYOUT)/final.def scripts/eco_cells.py
+	@mkdir -p $(CHECKS)
+	@$(call ECO_CELLS,$(ECO_LAYOUT)/final.def) > $(CHECKS)/eco_cells.txt; status=$$?; cat $(CHECKS)/eco_cells.txt; exit $$status
+
+# A final layout with a start cell moved, another resized and a removed cell put back under a new name must fail on
+# each of these
+eco-cells-bad: $(ECO_LAYOUT)/final.def scripts/eco_cells.py tests/cases/eco_cells_bad.py
+	@mkdir -p $(CHECKS)/eco_cells_bad
+	@python3 tests/cases/eco_cells_bad.py $(ECO_LAYOUT)/final.def $(CHECKS)/eco_cells_bad/final.def
+	@if $(call ECO_CELLS,$(CHECKS)/eco_cells_bad/final.def) > $(CHECKS)/eco_cells_bad/check.txt; then \
+	  echo "ECO cell check passed a faulty layout"; exit 1; fi
+	@for rule in moved resized register_added; do \
+	  grep -q "^FAIL $$rule:" $(CHECKS)/eco_cells_bad/check.txt || { echo "ECO cell check missed $$rule"; exit 1; }; done
+	@grep '^FAIL\|passed, ' $(CHECKS)/eco_cells_bad/check.txt
+
+# Picture of the ECO's cells on its final layout, committed with the record
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.def flow/picture_eco.py
+	@echo picture; $(layout_views) PICTURE_START=$(LAYOUT)/final.def PICTURE_DEF=$(ECO_LAYOUT)/final.def \
+	  PICTURE_PNG=doc/images/pce_eco.png python3 flow/picture_eco.py
+
+# The ECO's final netlist against release 1.1's RTL must fail: the proof sees the change
+.PHONY: eco-equivalence-bad
+eco-equivalence-bad: $(ECO_LAYOUT)/final.def
+	@if $(MAKE) --no-print-directory equivalence CHECK_DEF=$(ECO_LAYOUT)/final.def CHECKS=$(CHECKS)/eco_equivalence_bad \
+	  > $(CHECKS)/eco_equivalence_bad.log 2>&1; then echo "equivalence passed the ECO's netlist against release 1.1's RTL"; exit 1; fi
+	@grep -o 'Verdict: NOT-EQUIVALENT.*' $(CHECKS)/eco_equivalence_bad/equivalence/run.log

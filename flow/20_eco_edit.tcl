@@ -58,21 +58,29 @@ proc loads_of {net} {
     return $loads
 }
 
-# Copies of a signal: its net and the nets behind the plain buffers that it drives, hold buffers left out
+# Copies of a signal: its net and the nets behind the buffers and inverters that it drives, hold buffers left out,
+# each with its polarity (1 behind an odd number of inverters)
 proc signal_copies {net} {
-    set copies [list $net]
+    set copies [list [list $net 0]]
+    set seen [dict create [$net getName] 1]
     set index 0
     while {$index < [llength $copies]} {
-        set current [lindex $copies $index]
+        lassign [lindex $copies $index] current parity
         incr index
         foreach iterm [loads_of $current] {
             set inst [$iterm getInst]
-            if {![string match BUFx* [[$inst getMaster] getName]]} continue
-            set output [$inst findITerm Y]
-            set next [$output getNet]
-            if {$next ne "NULL" && [lsearch -exact $copies $next] < 0} {
-                lappend copies $next
+            set master [[$inst getMaster] getName]
+            if {[string match BUFx* $master]} {
+                set next_parity $parity
+            } elseif {[string match INVx* $master]} {
+                set next_parity [expr {1 - $parity}]
+            } else {
+                continue
             }
+            set next [[$inst findITerm Y] getNet]
+            if {$next eq "NULL" || [dict exists $seen [$next getName]]} continue
+            dict set seen [$next getName] 1
+            lappend copies [list $next $next_parity]
         }
     }
     return $copies
@@ -253,9 +261,22 @@ for {set round 0} {$round < 40} {incr round} {
     }
 }
 
-# Boundary inputs join the copy of their signal nearest the gate
+# Boundary inputs join a copy of their signal near the gate: of the copies within 20 um of the nearest, the one whose
+# driver has the most setup slack, so that the tap's load costs the start paths least.
+proc copy_slack {net} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return 1e9
+    }
+    set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+    expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}
+}
+
+estimate_parasitics -placement
+set reach [dbu 20.0]
 set distance_sum 0
 set taps [dict create]
+set tap_choice [dict create]
 foreach inst $new_gates {
     lassign [dict get $places $inst] x y
     if {![dict exists $pending_boundary $inst]} {
@@ -265,16 +286,30 @@ foreach inst $new_gates {
     }
     foreach connection $connections {
         lassign $connection pin reference
-        set best ""
-        foreach copy [signal_copies [dict get $boundary $reference]] {
+        set candidates {}
+        foreach item [signal_copies [dict get $boundary $reference]] {
+            lassign $item copy parity
             lassign [net_place $copy] copy_x copy_y
-            set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
+            lappend candidates [list $copy $parity [expr {abs($copy_x - $x) + abs($copy_y - $y)}]]
+        }
+        set nearest [lindex [lsort -integer -index 2 $candidates] 0 2]
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate copy parity distance
+            if {$distance > $nearest + $reach} continue
+            set slack [copy_slack $copy]
+            if {$best eq "" || $slack > $best_slack || ($slack == $best_slack && $distance < $best_distance)} {
                 set best $copy
+                set best_parity $parity
+                set best_slack $slack
                 set best_distance $distance
             }
         }
-        dict lappend taps $best [list $inst $pin]
+        if {$best_parity && ![dict exists $start_nets [$best getName]]} {
+            error "ECO: inverted copy [$best getName] of $reference is not a start net"
+        }
+        dict lappend taps [list $best $best_parity] [list $inst $pin]
+        dict set tap_choice [$best getName] [list $reference $best_parity [format %.1f [um $best_distance]] [format %.1f [um $nearest]] $best_slack]
         set distance_sum [expr {$distance_sum + $best_distance}]
     }
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
@@ -282,10 +317,11 @@ foreach inst $new_gates {
 }
 puts [format "ECO: mean distance to the boundary signals %.1f um" [expr {[um $distance_sum] / max(1, [dict size $pending_boundary])}]]
 
-# A start net feeds the new gates through one buffer beside its driver, so that it carries one short stub more and
-# its own paths keep their timing. Without these, the new wires on the reset nets cost other paths 24 ps.
+# A start net feeds the new gates through one buffer beside its driver, or an inverter where the copy is inverted, so
+# that it carries one short stub more and its own paths keep their timing. Without these, the new wires on the reset nets cost other paths 24 ps.
 set tap_count 0
-dict for {copy pins} $taps {
+dict for {key pins} $taps {
+    lassign $key copy parity
     if {![dict exists $start_nets [$copy getName]]} {
         foreach item $pins {
             lassign $item inst pin
@@ -293,7 +329,7 @@ dict for {copy pins} $taps {
         }
         continue
     }
-    set tap [odb::dbInst_create $block [master_of BUFx2_ASAP7_75t_R] "eco_tap_$tap_count"]
+    set tap [odb::dbInst_create $block [master_of [expr {$parity ? "INVx1_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]] "eco_tap_$tap_count"]
     lassign [net_place $copy] x y
     $tap setLocation $x $y
     $tap setPlacementStatus PLACED
@@ -307,6 +343,11 @@ dict for {copy pins} $taps {
     incr tap_count
 }
 puts "ECO: $tap_count start nets feed the new gates through a buffer"
+set report [open $results/20_eco_taps.txt w]
+dict for {name choice} $tap_choice {
+    puts $report "$name [join $choice { }]"
+}
+close $report
 
 # Dead gates of the old cones
 # Nets that lose a pin but stay are routed again with the changed ones.
@@ -389,11 +430,13 @@ proc new_cells {} {
 legalize_new_cells
 estimate_parasitics -placement
 
-# Setup guards in ps on the router's timer. On release 1.1's final layout it read clk paths 11 ps better and
-# ctl_clk paths 51 ps worse than sign-off (+59.7 and +179.9 against +48.7 and +231.0), so the guards stand 15 ps
-# over the 45 ps that clk paths must keep and at release 1.1's worst ctl_clk path less 5 ps.
+# Setup guards in ps on the router's timer. It read clk paths 11 ps better than sign-off on release 1.1's final
+# layout (+59.7 against +48.7), so the clk guard stands 15 ps over the 45 ps that they must keep. Paths into ctl_clk
+# registers must stay within 5 ps of release 1.1's worst crossing (+231.0) and AXI4-Lite input (+224.9). On the
+# first ECO layout the timer read the new crossing paths 18 ps worse than sign-off (+165.9 against +183.7) and may
+# read port paths 11 ps better, so their guard stands at 240.
 set eco_setup_guard 60
-set eco_crossing_guard 175
+set eco_crossing_guard 240
 
 proc new_pins {} {
     get_pins -of_objects [get_cells [lmap inst [new_cells] {$inst getName}]]
@@ -445,7 +488,7 @@ proc size_new_cells {group guard} {
             if {[get_property $pin direction] ne "output"} continue
             set cell [get_cells -of_objects $pin]
             set name [get_property $cell name]
-            if {[dict exists $::start_cells $name]} continue
+            if {![string match eco_* $name]} continue
             set current [get_property [get_lib_cells -of_objects $cell] name]
             foreach candidate [variants $current] {
                 if {$candidate eq $current} continue

@@ -14,6 +14,14 @@ start = "build/flow/layout/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 reason = "functional ECO of release 1.2 on release 1.1's routed layout"
+# The gates of the replaced cones that nothing reads any more, which the ECO stage removes and lists in
+# build/eco/layout/20_eco_removed.txt; make eco-cells checks that the two lists agree.
+except = [
+    "_105265_", "_105270_", "_105726_", "_105728_", "_105729_", "_105730_", "_105737_", "_105738_",
+    "_105739_", "_113268_", "_113269_", "_113270_", "_119148_", "_119149_", "_130898_", "_136136_",
+    "_136137_", "_136138_", "_136139_", "_136140_", "_139859_", "_139860_", "_144888_", "hold23483",
+    "rebuffer10988", "rebuffer11209", "rebuffer11210"
+]
 
 [[mode]]
 name = "func"
