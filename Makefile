@@ -531,7 +531,9 @@ $(CHECKS)/timing/clocks.txt $(CHECKS)/timing/lane_bank.csv &: $(CHECK_DEF) $(FUN
 SIGNOFF_RUN := build/signoff/pce
 PATHS_INPUTS = $(wildcard $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/parasitics/SS.spef \
   $(SIGNOFF_RUN)/parasitics/FF.spef $(SIGNOFF_RUN)/report.json)
+PATHS_PORT_GROUP :=
 worst_paths = PATHS_CORNER=$(1) PATHS_SIDE=$(2) PATHS_LIBS="$(3)" PATHS_SPEF=$(4) PATHS_FIGURES=$(5) PATHS_OUT=$(6) \
+  PATHS_PORT_GROUP="$(PATHS_PORT_GROUP)" \
   PATHS_LAYOUT=$(SIGNOFF_RUN)/layout/final.odb PATHS_SDC=$(FUNC_SDC) \
   $(call open_timing_command,scripts/worst_paths.tcl) > $(basename $(6)).log 2>&1
 paths_failed = { grep -h '^FAIL' $(1) $(basename $(1)).log | sort -u; exit 1; }
@@ -680,7 +682,9 @@ ECO_CONFIG := signoff/pce_eco.toml
 ECO_CHECKS := build/checks/eco
 ECO_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table worst-paths \
   equivalence check-views pin-order leakage eco-cells
+ECO_RESERVED_PORTS := $(foreach bit,29 30 31 40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63,desc_data[$(bit)])
 ECO_STEP_VARIABLES := CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SPEF=$(ECO_LAYOUT)/21_eco_route.spef \
+  PATHS_PORT_GROUP="{reserved descriptor inputs} $(ECO_RESERVED_PORTS)" \
   CHECK_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO)/synth/stages SIGNOFF_RUN=build/signoff/pce_eco \
   VIEWS=$(ECO_VIEWS) VIEW_DEF=$(ECO_LAYOUT)/final.def LEAKAGE_DEF=$(ECO_LAYOUT)/final.def
 ECO_FIGURES = $(ECO_LAYOUT)/final_summary.txt $(ECO_CHECKS)/timing/clocks.txt $(ECO_CHECKS)/timing/lane_bank.csv \

@@ -308,7 +308,24 @@ if {![dict exists $figures $key]} {
     }
 }
 
+# Paths from a group of input ports that the make target names, as a title and the ports
+proc port_group {delay} {
+    global corner
+    if {![info exists ::env(PATHS_PORT_GROUP)] || $::env(PATHS_PORT_GROUP) eq ""} {
+        return
+    }
+    set title [lindex $::env(PATHS_PORT_GROUP) 0]
+    set ports [get_ports -quiet [lrange $::env(PATHS_PORT_GROUP) 1 end]]
+    set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+    if {[llength $ports] != [llength [lrange $::env(PATHS_PORT_GROUP) 1 end]]} {
+        fail "$title: [llength $ports] of [llength [lrange $::env(PATHS_PORT_GROUP) 1 end]] ports found"
+        return
+    }
+    worst "$title, $kind at $corner" $delay -from $ports
+}
+
 if {$side eq "hold"} {
+    port_group min
     finish
 }
 
@@ -384,4 +401,5 @@ foreach {prefix name budget period} $interfaces {
     }
 }
 
+port_group max
 finish
