@@ -244,6 +244,24 @@ The controller carries two instances. Each is complete in itself, with its own p
 the specification nor the interface defines a signal that the two share. Each instance needs at its pins what
 this note gives: the two clocks with matched edges, both resets, the supply bumps and the port timing.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the block's behaviour in two places, with no new port, pin or register:
+
+- A descriptor with any of bits 31 to 29 or 63 to 40 set is accepted as any other, and its page is refused as
+  malformed: it is received to its last beat, sends no output page, and completes with status 2 (1 if also aborted),
+  counted in ``PAGES_MALFORMED``. Releases 1.0 and 1.1 ignored these bits. A controller that writes a later
+  descriptor format therefore sees such pages refused rather than rebuilt with fields misread. A descriptor with
+  these bits at 0 is handled exactly as in release 1.1.
+- ``ID`` reads ``0x50434502`` (``0x50434501`` in releases 1.0 and 1.1), so software can tell the releases apart.
+
+The layout of release 1.2 is release 1.1's with an ECO (``runs/eco_desc_reserved.rst``): the outline, pins, pin
+order, clock tree, supply straps and every start cell's place are unchanged, and the port budgets are met as before.
+Its views are those below, built under ``build/eco/`` (``make eco-views``): ``build/eco/layout/final.gds`` and
+``build/eco/views/`` in place of ``build/flow/layout/final.gds`` and ``build/flow/views/``. Level ``pce`` still builds
+release 1.1.
+
 Hand-off views
 --------------
 

@@ -32,3 +32,6 @@ vt-check-1,15_vt_check,50.0,0.0,8.4,,,122803,62.8,leakage_recovery.rst
 signoff-part-1,final,,,,,,122803,62.8,leakage_recovery.rst
 signoff-record-1,final,48.7,0.0,8.4,,,122803,62.8,leakage_recovery.rst
 signoff-7,final,48.7,0.0,8.4,0,0,122803,62.8,release_1.1.rst
+eco-slack-1,final (pce_eco),49.2,0.0,8.4,,,,,eco_desc_reserved.rst
+eco-slack-2,final (pce_eco),49.9,0.0,8.4,,,,,eco_desc_reserved.rst
+eco-slack-3,final (pce_eco),48.7,0.0,8.4,,0,122962,62.8,eco_desc_reserved.rst
