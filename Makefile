@@ -375,22 +375,27 @@ SIGNOFF_THREADS := 4
 # --record renews the record of the level's figures under runs/
 SIGNOFF_FLAGS :=
 
-# One level: configuration, checks folder, steps, the variables that point the steps at its layout, figure files
+# One level: configuration, checks folder, steps, the variables that point the steps at its layout, figure files.
+# The text is expanded once, by call, so the shell's variables take a single escape.
 define signoff_level
 	@rm -rf $(2) && mkdir -p $(2)
-	@failed=""; \
-	  signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(1) > $(2)/signoff.log 2>&1; \
-	  verdict="$$$$(tail -n 1 $(2)/signoff.log)"; echo "$$$$verdict"; \
-	  case "$$$$verdict" in "SIGNOFF PASS" | "SIGNOFF PASS "*) ;; *) failed="$$$$failed signoff" ;; esac; \
+	@signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(1) > $(2)/signoff.log 2>&1; \
+	  tail -n 1 $(2)/signoff.log
+	$(call own_checks,$(1),$(2),$(3),$(4),$(5))
+endef
+
+define own_checks
+	@failed=""; verdict="$$(tail -n 1 $(2)/signoff.log 2>/dev/null)"; \
+	  case "$$verdict" in "SIGNOFF PASS" | "SIGNOFF PASS "*) ;; *) failed="$$failed signoff" ;; esac; \
 	  for step in $(3); do \
-	    if $(MAKE) --no-print-directory $(4) CHECKS=$(2) $$$$step > $(2)/$$$$step.log 2>&1; then echo "pass $$$$step"; \
-	    else echo "FAIL $$$$step: see $(2)/$$$$step.log"; failed="$$$$failed $$$$step"; fi; done; \
-	  { echo "signoff: $$$$verdict"; grep -h '^figures:' $(2)/signoff.log; \
+	    if $(MAKE) --no-print-directory $(4) CHECKS=$(2) $$step > $(2)/$$step.log 2>&1; then echo "pass $$step"; \
+	    else echo "FAIL $$step: see $(2)/$$step.log"; failed="$$failed $$step"; fi; done; \
+	  { echo "signoff: $$verdict"; grep -h '^figures:' $(2)/signoff.log; \
 	    grep -h '^pass\|^FAIL\|passed, \|Verdict' $(addprefix $(2)/,$(addsuffix .log,$(3))); \
 	    cat $(5); \
 	  } > $(2)/figures.txt 2>&1; \
 	  echo "figures in $(2)/figures.txt"; \
-	  if [ -n "$$$$failed" ]; then echo "make signoff $(notdir $(basename $(1))) failed:$$$$failed"; exit 1; fi
+	  if [ -n "$$failed" ]; then echo "make signoff $(notdir $(basename $(1))) failed:$$failed"; exit 1; fi
 endef
 
 .PHONY: signoff-pce signoff-eco
@@ -692,6 +697,11 @@ ECO_FIGURES = $(ECO_LAYOUT)/final_summary.txt $(ECO_CHECKS)/timing/clocks.txt $(
 
 signoff-eco: $(ECO)/rtl/patched $(ECO)/tb/patched eco-views
 	$(call signoff_level,$(ECO_CONFIG),$(ECO_CHECKS),$(ECO_STEPS),$(ECO_STEP_VARIABLES),$(ECO_FIGURES))
+
+# The project's checks of the ECO layout again, after a sign-off run of the level, whose verdict they read
+.PHONY: eco-checks
+eco-checks: $(ECO)/rtl/patched eco-views
+	$(call own_checks,$(ECO_CONFIG),$(ECO_CHECKS),$(ECO_STEPS),$(ECO_STEP_VARIABLES),$(ECO_FIGURES))
 
 # Cells and nets that the ECO changed, against its start: no start cell moved or resized, no register added, cells
 # removed only from the replaced cones, and the frozen table's exceptions equal to them

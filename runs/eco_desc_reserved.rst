@@ -146,5 +146,18 @@ What failed on the way
   paths to +183.7 ps (eco-slack-2); the choice is now limited to 20 um over the nearest copy, and the ``ctl_clk``
   guard raised to 240 ps.
 
+Sign-off
+--------
+
+A whole sign-off run of this layout in the working build (signoff-eco-1, ``make signoff-eco SIGNOFF_FLAGS=--record``,
+76 min) gave::
+
+    SIGNOFF PASS pce_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: bench_page_cycles=688 synth_cells=1.0047e+05 die_area_um2=41921 core_area_um2=41023 cell_area_um2=21031
+    wire_length_um=1.0704e+06 power_mw=175.66 period_ns=1 setup_slack_ns=0.04874 hold_slack_ns=0.008444
+
+It wrote the level's record, which had none before, and the project's twelve checks of the layout then passed
+(``make eco-checks``). The release run of both levels from a clean checkout is still to be made.
+
 Not checked here: the ECO's own timing stages read the router's timer, whose ``ctl_clk`` figures differ from
 sign-off's, so every figure above comes from sign-off's parasitics.

@@ -14,7 +14,8 @@ of sign-off run signoff-6 (commit 435ff99), whose placement release 1.1 keeps: p
 pairs around the central crossbar channel, old dictionaries D0 to D3 on the west, count-table banks C0 to C3 on the
 east, the new dictionary N in the south-east band. Standard cells are coloured by unit, pins are marked outside the
 edge by interface (media on the south edge), and the M8/M9 supply straps are the thin red (VDD) and blue (VSS) lines.
-The cells of release 1.1 by threshold voltage are drawn in [doc/images/pce_vt.png](doc/images/pce_vt.png).
+The cells of release 1.1 by threshold voltage are drawn in [doc/images/pce_vt.png](doc/images/pce_vt.png), and the cells
+that the ECO of release 1.2 added and removed in [doc/images/pce_eco.png](doc/images/pce_eco.png).
 
 ## Targets and results
 
@@ -22,8 +23,9 @@ Release 1.1 is **signed off**: signoff-7, `make signoff` from a clean checkout o
 `SIGNOFF PASS pce: 30 passed` with both goals, the record check and the frozen check, and all thirteen of the
 project's own checks passed ([runs/release_1.1.rst](runs/release_1.1.rst)). It is release 1.0's layout with 112,228
 cells swapped to a twin of another threshold voltage for leakage
-([runs/leakage_recovery.rst](runs/leakage_recovery.rst)). Commits after 754b7ad change only documents, run records
-and one test of the swap check (`make vt-check-bad`). Every figure below comes from signoff-7, with release 1.0's
+([runs/leakage_recovery.rst](runs/leakage_recovery.rst)). Commits after 754b7ad leave level `pce`'s RTL, bench,
+constraints and layout stages as they were: they add release 1.2's ECO beside it (below), and change documents, run
+records, tests and the two-level `make signoff`. Every figure below comes from signoff-7, with release 1.0's
 (signoff-6, commit 435ff99) beside it where the swap moved it; *own* marks the project's own scripts, run by the
 same `make signoff` on the same layout. TNS is 0 in every mode and corner.
 
@@ -67,6 +69,40 @@ points after the swap in [runs/release_1.1.rst](runs/release_1.1.rst). The lane-
 every edge are hand-off documents in `doc/` ([doc/integration.rst](doc/integration.rst),
 [doc/pin_order.rst](doc/pin_order.rst)). The block is flat, so there is no hierarchy to time flat.
 
+## Release 1.2, in progress
+
+Release 1.2 makes the block refuse a page whose descriptor has a reserved bit set (bits 31 to 29 or 63 to 40), as
+malformed with status 2, and reads `ID` as `0x50434502` ([doc/interface.rst](doc/interface.rst)). The RTL, bench and
+flow of release 1.1 stay frozen. The change is `eco/rtl.patch` and `eco/bench.patch`, which make applies to copies
+under `build/eco/`, and an ECO on release 1.1's final layout (`flow/20_eco_edit.tcl` to `22_eco_final.tcl`): the
+fan-in cones of the four changed registers are synthesized from the patched RTL and copied into the layout, 27 dead
+gates are removed, the 186 new cells are placed in free sites with no start cell moving, and 332 nets are routed
+again ([runs/eco_desc_reserved.rst](runs/eco_desc_reserved.rst)). It is signed off as level `pce_eco`
+(`signoff/pce_eco.toml`), with the same limits and a frozen table against release 1.1's layout.
+
+The ECO layout built by the flow of commit 5ea56b2 gave `SIGNOFF PASS pce_eco: 29 passed` in a whole sign-off run in
+the working build (signoff-eco-1, `make signoff-eco SIGNOFF_FLAGS=--record`, 76 min), which wrote the level's record
+(commit e881232), and the project's twelve checks of the ECO layout passed. The release run, `make signoff` of both levels from a clean checkout of one commit, has not been
+made yet, so release 1.2 is not signed off. Figures of signoff-eco-1 against release 1.1 (signoff-7), SS unless
+noted, with the interfaces from `scripts/worst_paths.tcl` on the slack run eco-slack-3 of the same layout:
+
+| Target | Limit | Release 1.2 layout (signoff-eco-1) | Release 1.1 (signoff-7) |
+|---|---|---|---|
+| func setup, TNS 0 | at least +45 ps at SS | +48.7 ps SS, +119.8 TT, +161.4 FF | +48.7, +120.4, +160.6 |
+| Hold, both modes | at least +5 ps at FF | +24.7 SS, +16.0 TT, +8.4 FF | same |
+| shift setup | 10 ns | +7,642.0 ps SS, +7,794.9 FF | +7,642.0, +7,794.9 |
+| Descriptor input with its new paths | at least +45 ps | +89.2 ps; reserved bits +100.4 ps, hold at FF +53.9 ps (own) | +89.2 |
+| Other interfaces, both crossings | within 5 ps of release 1.1 | media in +88.8/+133.8, media out +48.7/+121.8, descriptor output +169.4, completion +293.2/+248.4, write notify +61.0, AXI4-Lite +224.9/+224.9, clk to ctl_clk +238.4, ctl_clk to clk +498.4 (own) | +88.8/+133.8, +48.7/+121.9, +169.3, +291.3/+249.0, +61.3, +224.8/+224.8, +231.0, +495.0 |
+| Lane-to-bank table | 32 of 32 pairs at 4 cycles | 32 of 32, worst setup +280.6 ps at SS, worst hold +19.9 ps at FF (own) | same |
+| Own checks of the layout | as in release 1.1 | 12 of 12 (`make eco-checks` after signoff-eco-1): reset 12 of 12, floorplan 113, SLVT, scan 16 of 16, clocks, lane table, worst paths, equivalence, views 23 of 23, pin order, leakage, ECO cells 5 of 5 | 13 of 13 |
+| Standard-cell leakage at SS | at most 1% above 476.2 uW | 477.0 uW, +0.16% (own) | 476.2 |
+| SLVT share | at most 25% | 0.4% (536 of 122,962 cells) | 0.4% |
+| Power at TT | within 0.5 mW of 175.65 mW | 175.66 mW | 175.65 |
+| Frozen | no start cell moved, removals only from the replaced cones | 186 added, 27 removed (listed under `except`), 0 resized, 0 moved, 359 nets rerouted; pins, pin order, outline, clock tree, M8 to M9 unchanged | 23 of 23 |
+| DRC, LVS, routing, IR drop | as release 1.1 | DRC pass on 89 of 442 windows, LVS pass, 0 router markers, IR 1.77% | same |
+| Equivalence, final netlist to the patched RTL | equivalent | sign-off's equiv and rtl pass; own check EQUIVALENT, and NOT-EQUIVALENT against release 1.1's RTL (`make eco-equivalence-bad`) | equivalent |
+| Bench, coverage, mutants on the patched RTL | 12 runs under 40 s; 90%; 85% and 70% | 12 runs in 25.1 s, 688 page cycles; 99.3% and 98.9%; 90% (27 of 30) and 85% (17 of 20), the six survivors of release 1.1 | 688; same |
+
 ## Release 1.1
 
 Release 1.1 is the layout, views and documents of commit 754b7ad, built and signed off by signoff-7
@@ -109,9 +145,15 @@ top-level bench; the whole RTL at full size with 17 macros, frozen at commit 962
 both modes; synthesis; the layout stages from floorplan to GDS; the hand-off views and their agreement check; the
 pin order and lane-to-bank documents; the integration notes; `make signoff`; CI with coverage and mutants (21 of 21
 steps passed at commit a1d512f in 11 min 6 s from a clean checkout with an empty HOME); release 1.0; the leakage
-recovery by threshold-voltage swap, with its leakage script and record; release 1.1. signoff/pending is empty.
+recovery by threshold-voltage swap, with its leakage script and record; release 1.1; for release 1.2, the change in
+`doc/interface.rst`, its review (rows E1 to E5 of `doc/design_review.rst`), the RTL and bench patches, the ECO stages,
+level `pce_eco` with its record, and a whole sign-off run of the ECO layout that passed (signoff-eco-1).
+signoff/pending is empty.
 
 Open:
+
+- Release 1.2's release run: `make signoff` of both levels from a clean checkout of one commit, which also shows
+  that level `pce` still builds release 1.1's final DEF byte for byte.
 
 - The cell count is about twice the estimate of 50,000 (the reasons are in the planned size of `doc/spec.rst`); the
   sign-off size check allows 150,000.
@@ -157,7 +199,9 @@ Open:
 The RTL is frozen as it stands since commit 962a203 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), with the outline
 that 52% utilization gave: die 250.02 x 167.67 um (die_area_um2 41,921, now a goal of `signoff/pce.limits.toml`),
 core 247.86 x 165.51 um (core_area_um2 41,023). An RTL change now needs a reason from a report, a review or a failing
-test, named in its commit message and its run record. None has been made since the freeze.
+test, named in its commit message and its run record. None has been made since the freeze. Release 1.2 changes the
+behaviour as an ECO, by patches in `eco/` applied to copies of the frozen RTL and bench, so that the frozen files
+and release 1.1's layout stay as they are.
 
 ## Layout of the repository
 
@@ -191,7 +235,7 @@ committed.
 | `make route`, `make fill` | clock tree, global and detailed routing, ECO, and fill (`14_final`) |
 | `make final`, `make gds` | the threshold-voltage swap that makes the final layout, and its GDS |
 | `make views` | hand-off views: LEF, netlist, SDC by mode, and Liberty and SPEF for each corner |
-| `make signoff` | the whole flow to GDS and views, the whole sign-off run, then the project's own checks on the final layout; figures in `build/checks/final/figures.txt` |
+| `make signoff` | for each level in turn, `pce` (release 1.1) and `pce_eco` (release 1.2): the whole flow to GDS and views, the whole sign-off run, then the project's own checks on the final layout; figures in `build/checks/final/figures.txt` and `build/checks/eco/figures.txt` |
 | `make floorplan-picture` | the picture above, from the final layout (needs numpy and ImageMagick) |
 | `make routed-picture` | a picture of the routed wiring, in `build/flow/layout/routed.png` (`make readme-picture` writes a smaller copy to `doc/images/`, which is no longer committed) |
 | `make check-views` | agreement of the hand-off views: LEF with the DEF, Liberty with the netlist, netlist, SDC and SPEF in a fresh timing session |
@@ -201,4 +245,8 @@ committed.
 | `make leakage`, `make leakage-start` | standard-cell leakage at SS and TT by flavour and group, of the final layout and of the filled layout before the swap |
 | `make vt-swaps`, `make vt-picture` | the swaps by flavour, unit and cell type, and the picture of the cells by flavour (`doc/images/pce_vt.png`) |
 | `make lanes` | short bench runs at 3, 5 and 6 lanes |
+| `make eco-rtl`, `make eco-bench`, `make eco-synth` | release 1.2's patches applied to copies under `build/eco/`, and the patched RTL synthesized |
+| `make eco-final`, `make eco-views` | the ECO of release 1.1's final layout (cones, placement, route), and its GDS and hand-off views under `build/eco/` |
+| `make signoff-pce`, `make signoff-eco` | `make signoff` for one level; `make eco-checks` repeats the project's checks of the ECO layout |
+| `make eco-cells`, `make eco-picture` | the cells and nets that the ECO changed against its start, and the picture of its cells (`doc/images/pce_eco.png`) |
 | `bash .ci/run` | the CI checks, which are the test command of this repository (about 12 minutes) |
