@@ -143,8 +143,8 @@ Closed: the specification with the planned size, interface and review table (`do
 top-level bench; the whole RTL at full size with 17 macros, frozen at commit 962a203
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) with its outline as a goal of the locked limits; the constraints of
 both modes; synthesis; the layout stages from floorplan to GDS; the hand-off views and their agreement check; the
-pin order and lane-to-bank documents; the integration notes; `make signoff`; CI with coverage and mutants (21 of 21
-steps passed at commit a1d512f in 11 min 6 s from a clean checkout with an empty HOME); release 1.0; the leakage
+pin order and lane-to-bank documents; the integration notes; `make signoff`; CI with coverage and mutants (23 of 23
+steps passed at commit a250407 in 13 min 50 s from a clean checkout with an empty HOME); release 1.0; the leakage
 recovery by threshold-voltage swap, with its leakage script and record; release 1.1; for release 1.2, the change in
 `doc/interface.rst`, its review (rows E1 to E5 of `doc/design_review.rst`), the RTL and bench patches, the ECO stages,
 level `pce_eco` with its record, and a whole sign-off run of the ECO layout that passed (signoff-eco-1).
@@ -249,4 +249,4 @@ committed.
 | `make eco-final`, `make eco-views` | the ECO of release 1.1's final layout (cones, placement, route), and its GDS and hand-off views under `build/eco/` |
 | `make signoff-pce`, `make signoff-eco` | `make signoff` for one level; `make eco-checks` repeats the project's checks of the ECO layout |
 | `make eco-cells`, `make eco-picture` | the cells and nets that the ECO changed against its start, and the picture of its cells (`doc/images/pce_eco.png`) |
-| `bash .ci/run` | the CI checks, which are the test command of this repository (about 12 minutes) |
+| `bash .ci/run` | the CI checks, which are the test command of this repository (about 14 minutes) |
