@@ -167,6 +167,13 @@ Open:
 - The swap check measures the mean clock arrival, from which port budgets count, before the swap, and read func
   setup at SS as +50.0 ps where sign-off read +48.7 ps on the swapped layout.
 - Shift mode is not judged per swap, only by sign-off after it (setup slack over 7.6 ns).
+- The ECO's list of changed registers (`eco/registers.txt`) is written from the patch. A structural comparison of
+  the two synthesized netlists cannot find them, because synthesis restructured 16,842 cones with the same function;
+  a register missing from the list would show as a failed equivalence with the patched RTL.
+- The ECO stage decides on the router's timer, which read the new `ctl_clk` paths 18 ps worse than sign-off; its
+  guards allow for that, and every figure reported for release 1.2 comes from sign-off's parasitics.
+- The patched bench's twelve runs took 25.1 s in signoff-eco-1 and up to 32.6 s on a loaded machine, against the
+  40 s bar.
 
 - Six mutants of sign-off's draw survive the bench. The dictionary test now ends with corner cases aimed at them
   (counts past the saturation value, narrow first words before long payloads, lookups shared by a lane's next lines,
