@@ -157,7 +157,10 @@ A whole sign-off run of this layout in the working build (signoff-eco-1, ``make 
     wire_length_um=1.0704e+06 power_mw=175.66 period_ns=1 setup_slack_ns=0.04874 hold_slack_ns=0.008444
 
 It wrote the level's record, which had none before, and the project's twelve checks of the layout then passed
-(``make eco-checks``). The release run of both levels from a clean checkout is still to be made.
+(``make eco-checks``). Level ``pce`` alone, from a clean checkout of commit 44ef568 with the two-level Makefile
+(signoff-8, ``make signoff-pce``, 117 min), gave ``SIGNOFF PASS pce: 30 passed; not applicable: antenna, rebuilt,
+levels, faults``, 13 of 13 of the project's checks, and a final DEF byte for byte release 1.1's (md5 3a059e46...).
+The release run of both levels from one clean checkout is still to be made.
 
 Not checked here: the ECO's own timing stages read the router's timer, whose ``ctl_clk`` figures differ from
 sign-off's, so every figure above comes from sign-off's parasitics.

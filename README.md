@@ -152,8 +152,9 @@ signoff/pending is empty.
 
 Open:
 
-- Release 1.2's release run: `make signoff` of both levels from a clean checkout of one commit, which also shows
-  that level `pce` still builds release 1.1's final DEF byte for byte.
+- Release 1.2's release run: `make signoff` of both levels from a clean checkout of one commit. Level `pce` alone
+  was run so from a clean checkout of commit 44ef568 (signoff-8, `make signoff-pce`, 117 min): `SIGNOFF PASS pce: 30
+  passed`, 13 of 13 of the project's checks, and a final DEF byte for byte release 1.1's.
 
 - The cell count is about twice the estimate of 50,000 (the reasons are in the planned size of `doc/spec.rst`); the
   sign-off size check allows 150,000.
