@@ -69,10 +69,10 @@ Fillers                     564 removed, 156 added
 Nets rerouted               332: 314 that the stage changed, 18 neighbours; 27 nets removed
 =========================== ========================================================================
 
-The 18 neighbours are nets that the detailed router moved to make way, each with a cell within 3.5 um of a new
+The 18 neighbours are nets that the detailed router moved to make way, each with a cell within 3.7 um of a new
 cell; one is a clock net (``clknet_0__032686_``), whose tree cells and sinks are unchanged. Sign-off's frozen
 check counts the same: 186 added, 27 removed (listed under ``except`` in ``signoff/pce_eco.toml``), 0 resized,
-0 moved, 357 nets rerouted (332 and the 27 removed ones' pins), and no change to pins, pin order, outline, clock
+0 moved, 359 nets rerouted (332 and the 27 removed gates' nets), and no change to pins, pin order, outline, clock
 tree or the M8, V8 and M9 layers.
 
 .. image:: ../doc/images/pce_eco.png
@@ -103,25 +103,26 @@ Before and after
 
 Sign-off slack run eco-slack-3 on the ECO layout against signoff-7 (release 1.1), SS unless noted, ps:
 
-================================== =========== ===========
-Figure                             Release 1.1 ECO layout
-================================== =========== ===========
-func setup, worst (TNS 0)              +48.7       +48.7
-func hold at FF                         +8.4        +8.4
-ctl_clk, register to register       +1,354.5    +1,377.0
-media in, input / output          +88.8/+133.8 +88.8/+133.8
-media out, input / output         +48.7/+121.9 +48.7/+121.8
-descriptor, input / output        +89.2/+169.3 +89.2/+169.4
-completion, input / output       +291.3/+249.0 +293.2/+248.4
-write notify, input                    +61.3       +61.0
-AXI4-Lite, input / output         +224.8/+224.8 +224.9/+224.9
-clk to ctl_clk                        +231.0      +238.4
-ctl_clk to clk                        +495.0      +498.4
-standard-cell leakage, SS, uW          476.2       477.0
-================================== =========== ===========
+============================= ============= =============
+Figure                        Release 1.1   ECO layout
+============================= ============= =============
+func setup, worst (TNS 0)     +48.7         +48.7
+func hold at FF               +8.4          +8.4
+ctl_clk, register to register +1,354.5      +1,377.0
+media in, input / output      +88.8/+133.8  +88.8/+133.8
+media out, input / output     +48.7/+121.9  +48.7/+121.8
+descriptor, input / output    +89.2/+169.3  +89.2/+169.4
+completion, input / output    +291.3/+249.0 +293.2/+248.4
+write notify, input           +61.3         +61.0
+AXI4-Lite, input / output     +224.8/+224.8 +224.9/+224.9
+clk to ctl_clk                +231.0        +238.4
+ctl_clk to clk                +495.0        +498.4
+standard-cell leakage, SS, uW 476.2         477.1
+============================= ============= =============
 
 The clk to ``ctl_clk`` crossing gained 7.4 ps because the removed gates no longer load the early reset register's
-copies that release 1.1's worst crossing path takes. Leakage (``make leakage`` on the ECO layout) rose 0.16%.
+copies that release 1.1's worst crossing path takes. Leakage (``make leakage`` on the ECO layout) rose 0.20%, from
+476.17 to 477.14 uW.
 
 What failed on the way
 ----------------------
@@ -160,7 +161,10 @@ It wrote the level's record, which had none before, and the project's twelve che
 (``make eco-checks``). Level ``pce`` alone, from a clean checkout of commit 44ef568 with the two-level Makefile
 (signoff-8, ``make signoff-pce``, 117 min), gave ``SIGNOFF PASS pce: 30 passed; not applicable: antenna, rebuilt,
 levels, faults``, 13 of 13 of the project's checks, and a final DEF byte for byte release 1.1's (md5 3a059e46...).
-The release run of both levels from one clean checkout is still to be made.
+The release run, ``make signoff`` of both levels in a clean checkout of commit 1a2485b (signoff-9, 182 min), then
+gave ``SIGNOFF PASS pce: 30 passed`` and ``SIGNOFF PASS pce_eco: 30 passed`` (the record check now among the
+passed), all of the project's checks of both levels, and the same final DEFs as the working build
+(release_1.2.rst).
 
 Not checked here: the ECO's own timing stages read the router's timer, whose ``ctl_clk`` figures differ from
 sign-off's, so every figure above comes from sign-off's parasitics.

@@ -37,3 +37,5 @@ eco-slack-2,final (pce_eco),49.9,0.0,8.4,,,,,eco_desc_reserved.rst
 eco-slack-3,final (pce_eco),48.7,0.0,8.4,,0,122962,62.8,eco_desc_reserved.rst
 signoff-eco-1,final (pce_eco),48.7,0.0,8.4,0,0,122962,62.8,eco_desc_reserved.rst
 signoff-8,final,48.7,0.0,8.4,0,0,122803,62.8,eco_desc_reserved.rst
+signoff-9,final,48.7,0.0,8.4,0,0,122803,62.8,release_1.2.rst
+signoff-9,final (pce_eco),48.7,0.0,8.4,0,0,122962,62.8,release_1.2.rst

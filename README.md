@@ -19,15 +19,21 @@ that the ECO of release 1.2 added and removed in [doc/images/pce_eco.png](doc/im
 
 ## Targets and results
 
-Release 1.1 is **signed off**: signoff-7, `make signoff` from a clean checkout of commit 754b7ad, gave
+Release 1.2 is **signed off**: signoff-9, `make signoff` from a clean checkout of commit 1a2485b, gave
+`SIGNOFF PASS pce: 30 passed` for level `pce` (release 1.1, rebuilt unchanged) and `SIGNOFF PASS pce_eco: 30 passed`
+for level `pce_eco` (release 1.2), each with both goals and the record check, and all of the project's checks of
+both levels passed ([runs/release_1.2.rst](runs/release_1.2.rst)). Release 1.2 is release 1.1's layout with a
+functional ECO; its targets against release 1.1 are in the section [Release 1.2](#release-12) below. Commits after
+1a2485b change only documents and run records.
+
+Release 1.1 is signed off by signoff-7, `make signoff` from a clean checkout of commit 754b7ad, which gave
 `SIGNOFF PASS pce: 30 passed` with both goals, the record check and the frozen check, and all thirteen of the
-project's own checks passed ([runs/release_1.1.rst](runs/release_1.1.rst)). It is release 1.0's layout with 112,228
-cells swapped to a twin of another threshold voltage for leakage
-([runs/leakage_recovery.rst](runs/leakage_recovery.rst)). Commits after 754b7ad leave level `pce`'s RTL, bench,
-constraints and layout stages as they were: they add release 1.2's ECO beside it (below), and change documents, run
-records, tests and the two-level `make signoff`. Every figure below comes from signoff-7, with release 1.0's
-(signoff-6, commit 435ff99) beside it where the swap moved it; *own* marks the project's own scripts, run by the
-same `make signoff` on the same layout. TNS is 0 in every mode and corner.
+project's own checks passed ([runs/release_1.1.rst](runs/release_1.1.rst)); signoff-9 rebuilt it byte for byte. It
+is release 1.0's layout with 112,228 cells swapped to a twin of another threshold voltage for leakage
+([runs/leakage_recovery.rst](runs/leakage_recovery.rst)). The table below is level `pce`, release 1.1: every figure
+comes from signoff-7 (signoff-9 gave the same), with release 1.0's (signoff-6, commit 435ff99) beside it where the
+swap moved it; *own* marks the project's own scripts, run by the same `make signoff` on the same layout. TNS is 0 in
+every mode and corner.
 
 | Target | Limit | Measured (signoff-7) | Release 1.0 |
 |---|---|---|---|
@@ -69,7 +75,7 @@ points after the swap in [runs/release_1.1.rst](runs/release_1.1.rst). The lane-
 every edge are hand-off documents in `doc/` ([doc/integration.rst](doc/integration.rst),
 [doc/pin_order.rst](doc/pin_order.rst)). The block is flat, so there is no hierarchy to time flat.
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 makes the block refuse a page whose descriptor has a reserved bit set (bits 31 to 29 or 63 to 40), as
 malformed with status 2, and reads `ID` as `0x50434502` ([doc/interface.rst](doc/interface.rst)). The RTL, bench and
@@ -78,15 +84,17 @@ under `build/eco/`, and an ECO on release 1.1's final layout (`flow/20_eco_edit.
 fan-in cones of the four changed registers are synthesized from the patched RTL and copied into the layout, 27 dead
 gates are removed, the 186 new cells are placed in free sites with no start cell moving, and 332 nets are routed
 again ([runs/eco_desc_reserved.rst](runs/eco_desc_reserved.rst)). It is signed off as level `pce_eco`
-(`signoff/pce_eco.toml`), with the same limits and a frozen table against release 1.1's layout.
+(`signoff/pce_eco.toml`), with the same limits and a frozen table against release 1.1's layout. Its views are built
+under `build/eco/` (`make eco-views`), and the integration notes give the behaviour change and the new `ID`.
 
-The ECO layout built by the flow of commit 5ea56b2 gave `SIGNOFF PASS pce_eco: 29 passed` in a whole sign-off run in
-the working build (signoff-eco-1, `make signoff-eco SIGNOFF_FLAGS=--record`, 76 min), which wrote the level's record
-(commit e881232), and the project's twelve checks of the ECO layout passed. The release run, `make signoff` of both levels from a clean checkout of one commit, has not been
-made yet, so release 1.2 is not signed off. Figures of signoff-eco-1 against release 1.1 (signoff-7), SS unless
-noted, with the interfaces from `scripts/worst_paths.tcl` on the slack run eco-slack-3 of the same layout:
+Release 1.2 is commit 1a2485b, signed off by signoff-9: `make signoff` in a clean checkout of that
+commit, 182 minutes for both levels, gave `SIGNOFF PASS pce_eco: 30 passed; not applicable: antenna, rebuilt,
+levels, faults`, and the twelve project checks of the ECO layout passed. Its final DEF is byte for byte that of
+signoff-eco-1, the earlier sign-off of the same layout in the working build, which wrote the level's record
+(commit e881232); the release run's record check passed against it. Figures of signoff-9, SS unless noted, with the
+interfaces from `scripts/worst_paths.tcl` on sign-off's parasitics in the same run:
 
-| Target | Limit | Release 1.2 layout (signoff-eco-1) | Release 1.1 (signoff-7) |
+| Target | Limit | Release 1.2 (signoff-9) | Release 1.1 (signoff-7) |
 |---|---|---|---|
 | func setup, TNS 0 | at least +45 ps at SS | +48.7 ps SS, +119.8 TT, +161.4 FF | +48.7, +120.4, +160.6 |
 | Hold, both modes | at least +5 ps at FF | +24.7 SS, +16.0 TT, +8.4 FF | same |
@@ -94,14 +102,15 @@ noted, with the interfaces from `scripts/worst_paths.tcl` on the slack run eco-s
 | Descriptor input with its new paths | at least +45 ps | +89.2 ps; reserved bits +100.4 ps, hold at FF +53.9 ps (own) | +89.2 |
 | Other interfaces, both crossings | within 5 ps of release 1.1 | media in +88.8/+133.8, media out +48.7/+121.8, descriptor output +169.4, completion +293.2/+248.4, write notify +61.0, AXI4-Lite +224.9/+224.9, clk to ctl_clk +238.4, ctl_clk to clk +498.4 (own) | +88.8/+133.8, +48.7/+121.9, +169.3, +291.3/+249.0, +61.3, +224.8/+224.8, +231.0, +495.0 |
 | Lane-to-bank table | 32 of 32 pairs at 4 cycles | 32 of 32, worst setup +280.6 ps at SS, worst hold +19.9 ps at FF (own) | same |
-| Own checks of the layout | as in release 1.1 | 12 of 12 (`make eco-checks` after signoff-eco-1): reset 12 of 12, floorplan 113, SLVT, scan 16 of 16, clocks, lane table, worst paths, equivalence, views 23 of 23, pin order, leakage, ECO cells 5 of 5 | 13 of 13 |
-| Standard-cell leakage at SS | at most 1% above 476.2 uW | 477.0 uW, +0.16% (own) | 476.2 |
-| SLVT share | at most 25% | 0.4% (536 of 122,962 cells) | 0.4% |
+| Own checks of the layout | as in release 1.1 | 12 of 12 (`make signoff`): reset 12 of 12, floorplan 113, SLVT, scan 16 of 16, clocks, lane table, worst paths, equivalence, views 23 of 23, pin order, leakage, ECO cells 5 of 5 | 13 of 13 |
+| Standard-cell leakage at SS | at most 1% above 476.2 uW | 477.1 uW, +0.20% (own) | 476.2 |
+| SLVT share | at most 25% | 0.4% (537 of 122,962 cells) | 0.4% |
 | Power at TT | within 0.5 mW of 175.65 mW | 175.66 mW | 175.65 |
+| Port-register skew, clock-pin slew at TT | 50 ps on clk; 60 ps | 9.7 ps (the two malformed flags now read descriptor ports); 33.1 ps | 8.5; 33.1 |
 | Frozen | no start cell moved, removals only from the replaced cones | 186 added, 27 removed (listed under `except`), 0 resized, 0 moved, 359 nets rerouted; pins, pin order, outline, clock tree, M8 to M9 unchanged | 23 of 23 |
 | DRC, LVS, routing, IR drop | as release 1.1 | DRC pass on 89 of 442 windows, LVS pass, 0 router markers, IR 1.77% | same |
 | Equivalence, final netlist to the patched RTL | equivalent | sign-off's equiv and rtl pass; own check EQUIVALENT, and NOT-EQUIVALENT against release 1.1's RTL (`make eco-equivalence-bad`) | equivalent |
-| Bench, coverage, mutants on the patched RTL | 12 runs under 40 s; 90%; 85% and 70% | 12 runs in 25.1 s, 688 page cycles; 99.3% and 98.9%; 90% (27 of 30) and 85% (17 of 20), the six survivors of release 1.1 | 688; same |
+| Bench, coverage, mutants on the patched RTL | 12 runs under 40 s; 90%; 85% and 70% | 12 runs in 24.0 s, 688 page cycles; 99.3% and 98.9%; 90% (27 of 30) and 85% (17 of 20), the six survivors of release 1.1 | 688; same |
 
 ## Release 1.1
 
@@ -147,14 +156,10 @@ pin order and lane-to-bank documents; the integration notes; `make signoff`; CI 
 steps passed at commit a250407 in 13 min 50 s from a clean checkout with an empty HOME); release 1.0; the leakage
 recovery by threshold-voltage swap, with its leakage script and record; release 1.1; for release 1.2, the change in
 `doc/interface.rst`, its review (rows E1 to E5 of `doc/design_review.rst`), the RTL and bench patches, the ECO stages,
-level `pce_eco` with its record, and a whole sign-off run of the ECO layout that passed (signoff-eco-1).
+level `pce_eco` with its record, and release 1.2, signed off by signoff-9 at commit 1a2485b with both levels.
 signoff/pending is empty.
 
 Open:
-
-- Release 1.2's release run: `make signoff` of both levels from a clean checkout of one commit. Level `pce` alone
-  was run so from a clean checkout of commit 44ef568 (signoff-8, `make signoff-pce`, 117 min): `SIGNOFF PASS pce: 30
-  passed`, 13 of 13 of the project's checks, and a final DEF byte for byte release 1.1's.
 
 - The cell count is about twice the estimate of 50,000 (the reasons are in the planned size of `doc/spec.rst`); the
   sign-off size check allows 150,000.
@@ -173,8 +178,10 @@ Open:
   a register missing from the list would show as a failed equivalence with the patched RTL.
 - The ECO stage decides on the router's timer, which read the new `ctl_clk` paths 18 ps worse than sign-off; its
   guards allow for that, and every figure reported for release 1.2 comes from sign-off's parasitics.
-- The patched bench's twelve runs took 25.1 s in signoff-eco-1 and up to 32.6 s on a loaded machine, against the
-  40 s bar.
+- The patched bench's twelve runs took 24.0 s in signoff-9, 25.1 s in signoff-eco-1 and up to 32.6 s on a loaded
+  machine, against the 40 s bar.
+- Make warns that the ECO's view rules override release 1.1's when the own checks run with the ECO's view folder
+  (in `build/checks/eco/figures.txt`); the ECO's rules are the ones meant.
 
 - Six mutants of sign-off's draw survive the bench. The dictionary test now ends with corner cases aimed at them
   (counts past the saturation value, narrow first words before long payloads, lookups shared by a lane's next lines,
