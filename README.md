@@ -153,7 +153,7 @@ top-level bench; the whole RTL at full size with 17 macros, frozen at commit 962
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) with its outline as a goal of the locked limits; the constraints of
 both modes; synthesis; the layout stages from floorplan to GDS; the hand-off views and their agreement check; the
 pin order and lane-to-bank documents; the integration notes; `make signoff`; CI with coverage and mutants (23 of 23
-steps passed at commit a250407 in 13 min 50 s from a clean checkout with an empty HOME); release 1.0; the leakage
+steps passed at commit c8ace14 in 11 min 9 s from a clean checkout with an empty HOME); release 1.0; the leakage
 recovery by threshold-voltage swap, with its leakage script and record; release 1.1; for release 1.2, the change in
 `doc/interface.rst`, its review (rows E1 to E5 of `doc/design_review.rst`), the RTL and bench patches, the ECO stages,
 level `pce_eco` with its record, and release 1.2, signed off by signoff-9 at commit 1a2485b with both levels.
