@@ -173,3 +173,88 @@ bits on a page whose header is also malformed, a core or control reset between a
        at SS), and both crossings are compared with release 1.1's worst paths (clk to ctl_clk +231.0 ps, ctl_clk to clk
        +495.0 ps).
      - ``make worst-paths`` on each level
+
+Speed grade at 1.1 GHz
+----------------------
+
+The plan of the 1.1 GHz speed grade (``doc/spec.rst``, its timing of the existing layouts in ``runs/speed_grade.rst``,
+and the integration note) was reviewed the same way before the layout work. Rows T1 to T11 are its findings. The cases
+that showed no fault were the descriptor and write-notify setup budgets (376 ps of path), the two crossings at one
+core period with hold on the common edges, the media outputs (197 ps for clock to output and buffer), AXI4-Lite
+(1,018 ps inside), the port-register skew limit (45 ps at 909 ps), the SLVT share and the recovery's hold guard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The media inputs' hold window left out the derates. At FF the early and late arrivals of the clock stand some
+       16 ps apart, so an input path needs about 35 ps at FF, not 15, and the 210 ps setup end forgot the 30 ps that
+       the same derates take at SS.
+     - medium
+     - The spec gives the window with the derates (about 70 to 176 ps at SS) and plans a hold buffer on the inputs
+       with a minimum delay of 0.
+     - Sign-off's hold check of level ``pce_fast`` at FF in both modes, and ``make worst-paths`` (hold at FF) on its
+       final layout
+   * - T2
+     - No named lever closed the media output's ready input (-36 ps in release 1.0's layout). SLVT was already on its
+       last cells, and a shorter insertion buys only a tenth of its change.
+     - high
+     - The layout at 909 ps rebuilds the enable tree with SLVT buffers and inverters along the output row. The
+       output registers may be clocked up to 45 ps later if that is not enough.
+     - Runs fast-1 and fast-2 (``runs/speed_grade.rst``), sign-off's setup check of level ``pce_fast``
+   * - T3
+     - The ready input enables 2 x 258 registers, not 258.
+     - low
+     - The spec says 2 x 258.
+     - ``doc/spec.rst``
+   * - T4
+     - The record said the RVT swap took 20 to 30 ps from every class and that release 1.2 failed in 24 classes.
+       Its own table shows 6 ps on the interfaces and 18 ps on the encode lanes, in seven groups of classes.
+     - low
+     - The record gives the loss by class.
+     - ``runs/speed_grade.rst``
+   * - T5
+     - Release 1.0's layout was called all-LVT in one place and LVT with 9.6% SLVT in another.
+     - low
+     - Both documents say LVT with 9.6% SLVT.
+     - ``runs/speed_grade.rst``, ``doc/spec.rst``
+   * - T6
+     - Release 1.2's hold figure was claimed for release 1.0's layout, whose cells differ.
+     - medium
+     - Release 1.0's own hold at FF is used: +9.7 ps in signoff-6, and no endpoint under +5 ps at FF with the
+       909 ps constraints.
+     - ``scripts/path_classes.tcl`` on release 1.0's layout (hold at FF), ``runs/speed_grade.rst``
+   * - T7
+     - The scan-port row of the budget table gave 182 ps outside and 800 ps inside at 1,000 ps.
+     - low
+     - The table gives 200 ps at 1,000 ps and 182 ps at 909 ps.
+     - ``doc/spec.rst``, ``constraints/pce_fast/func.sdc``
+   * - T8
+     - The reason given for one core period on the crossings contradicted the figure.
+     - low
+     - The spec gives the edge pairs.
+     - Sign-off's setup and hold checks of both crossings of level ``pce_fast``, ``make worst-paths``
+   * - T9
+     - The IR estimate left out the cells' power and leakage.
+     - low
+     - The spec adds both.
+     - Sign-off's ir check of level ``pce_fast``
+   * - T10
+     - The register files have a typical view only, derated 10%, so the bank-read and count-table stages next to them
+       are estimates at SS.
+     - medium
+     - The spec marks those stages as estimates, and the lane-to-bank table of the speed grade is reported with that
+       note.
+     - ``make lane-bank-table`` on the final layout of level ``pce_fast``
+   * - T11
+     - The record placed page control away from the west pins, and the floorplan puts it by them.
+     - low
+     - Page control is by the west pins (centre of its cells at x = 33 um in run fast-2). The write-notify loss was the
+       compare's eleven cells, which synthesis at 909 ps rebuilt.
+     - Run fast-2, ``make worst-paths`` (write notify) on the final layout

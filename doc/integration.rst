@@ -262,6 +262,21 @@ Its views are those below, built under ``build/eco/`` (``make eco-views``): ``bu
 ``build/eco/views/`` in place of ``build/flow/layout/final.gds`` and ``build/flow/views/``. Level ``pce`` still builds
 release 1.1.
 
+Speed grade at 1.1 GHz
+----------------------
+
+For a part that clocks its core at 1.1 GHz, the block comes as a speed grade of release 1.2 (level ``pce_fast``,
+release 1.3): the same function, RTL and interface, laid out afresh for a 909 ps ``clk`` and a 1,818 ps ``ctl_clk``
+(``doc/spec.rst``, ``runs/speed_grade.rst``). It drops into release 1.2's place in the chip. The outline, every pin's
+shape, layer and position, the pin order and the M8 to M9 supply straps are release 1.2's, so the abstract, the bump
+plan and the chip's wiring to the block stay as they are. Sign-off checks this against release 1.2's final layout
+(the ``[frozen]`` table of ``signoff/pce_fast.toml``).
+
+The speed grade has its own set of views, built under ``build/fast/`` by ``make fast-views``, in place of the files
+below: ``build/fast/layout/final.gds`` and ``build/fast/views/``. Its constraints and timing models are for 909 ps,
+with the port budgets unchanged. A chip that runs the core at 1.0 GHz can use either grade, but must take the timing
+models, netlist and GDS of one grade together, since the cells inside differ. ``doc/pin_order.rst`` holds for both.
+
 Hand-off views
 --------------
 
@@ -299,6 +314,63 @@ release run.
 .. csv-table:: Page-bank reads by lane and bank, slack in ps
    :file: lane_bank.csv
    :header-rows: 1
+
+Known limitations
+-----------------
+
+The released layouts (release 1.1 as level ``pce``, release 1.2 as level ``pce_eco``) are signed off, with these
+limitations of the design and of its checks:
+
+- The block has about twice the 50,000 cells of the estimate, for the reasons given in the planned size of
+  ``doc/spec.rst``. The sign-off size check allows 150,000.
+- Leakage figures come from OpenSTA's power engine, which weighs Liberty leakage states as if the pins of each
+  condition were independent. Every cell but the flops therefore reads low, by about 14% of the standard-cell total
+  at SS in release 1.0 (by each cell's Liberty average). The reduction of release 1.1 compares the same engine on
+  both layouts.
+- The swap check of release 1.1 measures the mean clock arrival, from which the port budgets count, before the swap.
+  It read func setup at SS as +50.0 ps where sign-off read +48.7 ps on the swapped layout.
+- Shift mode is not judged for each swap, only by sign-off after it (setup slack over 7.6 ns).
+- The list of registers that the ECO of release 1.2 changes (``eco/registers.txt``) is written from the patch. A
+  structural comparison of the two synthesized netlists cannot find them, because synthesis restructured 16,842
+  cones with the same function. A register missing from the list would show as a failed equivalence with the patched
+  RTL.
+- The ECO stage decides on the router's timer, which read the new ``ctl_clk`` paths 18 ps worse than sign-off. Its
+  guards allow for that, and every figure reported for release 1.2 comes from sign-off's parasitics.
+- The patched bench's twelve runs took 24.0 s in signoff-9, 25.1 s in signoff-eco-1 and up to 32.6 s on a loaded
+  machine, against the limit of 40 s.
+- Make warns that the ECO's view rules override those of release 1.1 when the project's checks run with the ECO's
+  view folder (in ``build/checks/eco/figures.txt``). The ECO's rules are the ones meant.
+- Six mutants of sign-off's draw survive the bench. The dictionary test now ends with corner cases aimed at them
+  (counts past the saturation value, narrow first words before long payloads, lookups shared by a lane's next lines,
+  and a core reset with both page slots taken). Run against sign-off's mutated build, each survivor still passes
+  every test. We believe that none of them can reach the ports, for the reasons below, but neither a proof nor an
+  assertion in the bench shows it:
+
+  - 18, one page bank's write clock inverted. The write moves by half a cycle, which only a read and a write of
+    the same row at one edge could show, and the ordering of page control never issues that pair (a monitor
+    outside the project counted none in any test).
+  - 23, an encode merge no longer marks its entry as used. The line that allocated the entry has already marked it,
+    and a later line that merges into it packs only after that line (a shadow monitor saw no difference in any
+    cycle).
+  - 26, the count saturates at 0x7F instead of 0xFF. A count is only compared with 2, and both values are above it
+    (the workload, directed and dictionary tests all reach the difference).
+  - 91, the narrow-word shift of slot 14 in decode lane 1. An encoded line has at most 14 payload granules, in slots
+    0 to 13, so slot 14 holds only bits above the payload, and word 14 overwrites them before the line is written.
+  - 94 and 95, a line-size entry's clock gate left shut during reset. Every packed page has all 64 codes of its slot
+    written by its own encode pass before the packer reads them, also after a reset in mid-page.
+
+- The register files have typical-only timing and no layout, so their timing, their power and the drop at them are
+  estimates, and DRC and LVS take them as black boxes. DRC ran on a sample of 89 of the die's 442 windows. Both are
+  detailed in `What rests on an estimate`_ below.
+- Equivalence and sign-off's rtl check compare with ``scan_en`` and ``test_mode`` at 0. The scan chains are checked
+  by the project's scan shift simulation, and capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed.
+- Sign-off's rtl check is not a full proof. 8 of its 97,002 compare points (the free-entry counts of the encode
+  windows) rest on 20,000 random cycles. Its equiv check and the project's own equivalence check passed on a proof.
+- In a plain timing session the kit's clock gate drops its clock arc when SE is held at 1, which leaves the gated
+  flops of shift mode untimed. The view check reads the sequential libraries without that arc's condition, as
+  `Scan`_ tells the integrator to do.
+- Antenna rules were not checked, because the kit has none, and the two instances have not been timed together at
+  the chip.
 
 What rests on an estimate
 -------------------------

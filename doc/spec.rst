@@ -502,3 +502,92 @@ each over an M9 strap of its net. Over each macro the grid is denser: M5 straps 
 supply stripes, and M7 straps at 3.6 um lift its current from M6 to M8. The requirements take each memory as 3 mW
 for IR analysis; sign-off adds those 3 mW to the macro's own Liberty power, 8.5 mW in all. The static drop stays
 within 3% of the supply on each rail.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The controller's next part clocks its core at 1.1 GHz. For it the block has a speed grade, level ``pce_fast``, with
+release 1.2's function and RTL (``eco/rtl.patch`` on the frozen RTL), laid out afresh for the shorter period. It is a
+drop-in for release 1.2: the outline, every pin's shape, side and order, and the M8 to M9 supply grid stay as they
+are, and everything below M8 is laid out again. The lane schedulers fix the latencies, so no stage is added. A path
+that layout alone can't close is reported with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift mode
+   * - ``clk``
+     - 909 ps, setup uncertainty 30 ps, hold 10 ps
+     - 10,000 ps
+   * - ``ctl_clk``
+     - ``clk`` divided by 2 at its port, 1,818 ps, setup uncertainty 60 ps, hold 10 ps
+     - 10,000 ps
+
+The port budgets are the chip's channels and wiring outside the block, so they keep their absolute values. They
+count from the mean clock arrival at the port registers, and the block keeps the rest of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside, each side
+     - Inside at 1,000 ps
+     - Inside at 909 ps
+   * - media in and out
+     - 650 ps
+     - 350 ps
+     - 259 ps
+   * - descriptor, completion, write notify
+     - 450 ps
+     - 550 ps
+     - 459 ps
+   * - AXI4-Lite, on ``ctl_clk``
+     - 800 ps
+     - 1,200 ps
+     - 1,018 ps
+   * - scan ports in ``func``, a fifth of the core period
+     - 200 ps (182 ps at 909 ps)
+     - 800 ps
+     - 727 ps
+
+On a media input the 259 ps must carry the input buffer, the wire to the register and its setup, after 30 ps of
+uncertainty. The 5% derates cost more. The input delay counts from the mean clock arrival of the port registers
+with the late derate, and the capturing register is clocked with the early one, so about 300 ps of insertion at SS
+take some 30 ps from every port path. A register at the mean then has about 176 ps for its input path at SS. The
+media output's ready input is the hardest case, because it enables the 2 x 258 registers of the output stage, which
+stand along 123 um of the south edge. Its path ran to 190 ps in release 1.0, so its registers are clocked up to
+45 ps after the other port registers (within the port-register skew limit of 5% of the period, 45 ps), and its
+enable tree is placed along their row.
+
+Hold works the other way. The minimum input delay is 0, so a media input may change at the mean clock arrival
+itself. At FF the derates move the two clock arrivals some 16 ps apart, and the path into each input register must
+cover that, the 10 ps of hold uncertainty, the register's hold time, any lag of its clock behind the mean, and the
+5 ps that flat timing in the chip takes. That is about 35 ps at FF, which needs a hold buffer beside the port buffer
+on most inputs with a minimum delay of 0 (media, descriptor, write notify and the ready inputs). At SS the same path
+is about twice as long, so a media input keeps a window of roughly 70 ps to 176 ps at SS.
+
+The two crossings keep one core period, 909 ps. A ``clk`` register launches on every ``clk`` edge, so the path into
+``ctl_clk`` is captured 909 ps after the last launch before a ``ctl_clk`` edge, and a ``ctl_clk`` register's data is
+captured by the first ``clk`` edge after its own, 909 ps later. Hold is checked on the common edges. The four-cycle bank read and the five-cycle count-table lookup keep their register stages,
+so each stage of them has 909 ps, less uncertainty and the 10% derates of the register files' typical view. That
+view has no slow corner, so the slack of the stages into and out of a register file is an estimate at SS.
+
+Timing the existing layouts at 909 ps (``runs/speed_grade.rst``) showed where the period bites. Release 1.0's
+layout, LVT with 9.6% SLVT, failed only on the media output's ready input (-36 ps), the write-notify address compare
+(-24 ps) and five encode-lane paths (-9 ps). The lane-to-bank reads, the count table and both
+crossings passed. So the speed grade keeps release 1.2's floorplan and macro places, and takes its speed from the
+threshold voltage and the clock tree:
+
+* Synthesis and repair map to LVT and SLVT, as release 1.0 was built. Flip-flops and clock buffers are LVT.
+  The SLVT share stays under the 25% limit (10.1% in the first placed layout, ``runs/speed_grade.rst``).
+* The threshold-voltage recovery of release 1.1 then takes LVT cells to RVT, and SLVT to LVT, where the paths allow.
+  Its guards for 909 ps keep 5 ps of setup at SS and 7 ps of hold at FF in the open timer, and 10 ps and 1 ps more
+  in the router's timer, so that leakage is no higher than the speed needs.
+* Hold is kept at +5 ps or more at FF in both modes, the margin that flat timing in the chip takes from a block.
+
+The static drop rises with the clock. The register files' Liberty power scales with frequency and the 3 mW of the
+requirements stays, so their 144.5 mW become about 154 mW. The standard cells' switching power also scales with the
+frequency, and LVT leaks several times more than RVT at SS, but leakage is under 1 mW of about 176 mW at TT. The
+drop of release 1.2 (1.77%) should therefore rise by about a tenth, under the 3% limit.
