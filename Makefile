@@ -18,6 +18,9 @@ include tools/tools.mk
 CHECK_DEF := $(LAYOUT)/9_detail_place.def
 CHECK_SPEF := $(basename $(CHECK_DEF)).spef
 CHECK_RTL_FILES := $(RTL_FILES)
+CHECK_SDC := $(FUNC_SDC)
+# Settings of a level other than pce, read by its layout stages and the floorplan check
+LEVEL_SETTINGS :=
 
 .PHONY: synth floorplan place timing-place layout-picture check-floorplan check-floorplan-bad FORCE
 
@@ -75,14 +78,14 @@ $(LAYOUT)/placed.png: $(LAYOUT)/9_detail_place.def flow/picture.tcl
 
 # Floorplan and scan rules of the placed design
 check-floorplan: $(CHECK_DEF)
-	$(call check_floorplan_command,$<)
+	LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(call check_floorplan_command,$<)
 
 # The same rules on a placed design with known faults must fail, on each of them
 check-floorplan-bad: $(LAYOUT)/9_detail_place.def tests/cases/floorplan_bad.tcl
 	@mkdir -p $(CHECK_DIR)
 	@CASE_IN=$< CASE_OUT=$(CHECK_DIR)/floorplan_bad.def CASE_EXPECTED=$(CHECK_DIR)/floorplan_bad.expected \
 	  $(call open_layout_command,tests/cases/floorplan_bad.tcl) > $(CHECK_DIR)/floorplan_bad_make.log 2>&1
-	@if $(call check_floorplan_command,$(CHECK_DIR)/floorplan_bad.def) > $(CHECK_DIR)/floorplan_bad.log 2>&1; then \
+	@if LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(call check_floorplan_command,$(CHECK_DIR)/floorplan_bad.def) > $(CHECK_DIR)/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a faulty layout"; exit 1; fi
 	@for rule in $$(cat $(CHECK_DIR)/floorplan_bad.expected); do \
 	  grep -qF "FAIL $$rule:" $(CHECK_DIR)/floorplan_bad.log || { echo "check_floorplan missed $$rule"; exit 1; }; done
@@ -180,13 +183,16 @@ check_views = (mkdir -p $(2) && pids="" && for part in files $(VIEW_MODES); do m
 .PHONY: check-views check-views-bad
 check-views check-views-bad: OPEN_THREADS := 2
 
+# The views to check are named apart from VIEWS, so that another level's views need no rule of this one redefined
+CHECK_VIEWS := $(VIEWS)
+
 check-views: scripts/check_views.tcl
-	@$(call check_views,$(VIEWS),$(CHECKS)/views,$(VIEW_DEF))
+	@$(call check_views,$(CHECK_VIEWS),$(CHECKS)/views,$(VIEW_DEF))
 
 # Copies of the views with one fault each must fail, on each of them
 check-views-bad: scripts/check_views.tcl tests/cases/views_bad.tcl
 	@rm -rf $(CHECKS)/views_bad && mkdir -p $(CHECKS)/views_bad
-	@tclsh tests/cases/views_bad.tcl $(VIEWS) $(CHECKS)/views_bad/views "$(VIEW_CORNERS)" > $(CHECKS)/views_bad/case.log 2>&1 \
+	@tclsh tests/cases/views_bad.tcl $(CHECK_VIEWS) $(CHECKS)/views_bad/views "$(VIEW_CORNERS)" > $(CHECKS)/views_bad/case.log 2>&1 \
 	  || { cat $(CHECKS)/views_bad/case.log; exit 1; }
 	@if $(call check_views,$(CHECKS)/views_bad/views,$(CHECKS)/views_bad/check,$(VIEW_DEF)) > $(CHECKS)/views_bad/check.log 2>&1; then \
 	  echo "view check passed faulty views"; exit 1; fi
@@ -403,6 +409,7 @@ signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-pce || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  $(MAKE) --no-print-directory signoff-fast || status=1; \
 	  exit $$status
 
 signoff-pce: $(LAYOUT)/final.gds views
@@ -511,13 +518,13 @@ lane-bank-table: $(CHECKS)/timing/lane_bank.csv
 	@cat $<
 
 # The table takes setup from the slow corner and hold from the fast one, each from a session of its own.
-$(CHECKS)/timing/clocks.txt $(CHECKS)/timing/lane_bank.csv &: $(CHECK_DEF) $(FUNC_SDC) scripts/clock_lane_report.tcl
+$(CHECKS)/timing/clocks.txt $(CHECKS)/timing/lane_bank.csv &: $(CHECK_DEF) $(CHECK_SDC) scripts/clock_lane_report.tcl
 	@mkdir -p $(CHECKS)/timing
 	@rm -f $(CHECKS)/timing/clocks.txt
-	@(REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(CHECK_SPEF) \
+	@(REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(CHECK_SDC) REPORT_SPEF=$(CHECK_SPEF) \
 	  REPORT_CLOCKS=$(CHECKS)/timing/clocks_slow.txt REPORT_LANES=$(CHECKS)/timing/lane_bank_slow.csv \
 	  $(call open_timing_command,scripts/clock_lane_report.tcl) > $(CHECKS)/timing/report.log 2>&1) & slow=$$!; \
-	  (REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(FUNC_SDC) REPORT_SPEF=$(CHECK_SPEF) REPORT_LIB_FILES="$(FINAL_FAST_LIB_FILES)" \
+	  (REPORT_DEF=$(CHECK_DEF) REPORT_SDC=$(CHECK_SDC) REPORT_SPEF=$(CHECK_SPEF) REPORT_LIB_FILES="$(FINAL_FAST_LIB_FILES)" \
 	  REPORT_CLOCKS=$(CHECKS)/timing/clocks_fast.txt REPORT_LANES=$(CHECKS)/timing/lane_bank_fast.csv \
 	  $(call open_timing_command,scripts/clock_lane_report.tcl) > $(CHECKS)/timing/report_fast.log 2>&1) & fast=$$!; \
 	  wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; \
@@ -539,7 +546,7 @@ PATHS_INPUTS = $(wildcard $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/parasit
 PATHS_PORT_GROUP :=
 worst_paths = PATHS_CORNER=$(1) PATHS_SIDE=$(2) PATHS_LIBS="$(3)" PATHS_SPEF=$(4) PATHS_FIGURES=$(5) PATHS_OUT=$(6) \
   PATHS_PORT_GROUP="$(PATHS_PORT_GROUP)" \
-  PATHS_LAYOUT=$(SIGNOFF_RUN)/layout/final.odb PATHS_SDC=$(FUNC_SDC) \
+  PATHS_LAYOUT=$(SIGNOFF_RUN)/layout/final.odb PATHS_SDC=$(CHECK_SDC) \
   $(call open_timing_command,scripts/worst_paths.tcl) > $(basename $(6)).log 2>&1
 paths_failed = { grep -h '^FAIL' $(1) $(basename $(1)).log | sort -u; exit 1; }
 
@@ -548,7 +555,7 @@ paths_failed = { grep -h '^FAIL' $(1) $(basename $(1)).log | sort -u; exit 1; }
 worst-paths: $(CHECKS)/timing/paths.txt
 	@cat $<
 
-$(CHECKS)/timing/paths.txt: $(PATHS_INPUTS) $(FUNC_SDC) scripts/worst_paths.tcl
+$(CHECKS)/timing/paths.txt: $(PATHS_INPUTS) $(CHECK_SDC) scripts/worst_paths.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@($(call worst_paths,SS,setup,$(FINAL_SS_LIBS) $(MACRO_LIBS),$(SIGNOFF_RUN)/parasitics/SS.spef,$(SIGNOFF_RUN)/report.json,$(@D)/paths_SS.txt)) & slow=$$!; \
@@ -559,7 +566,7 @@ $(CHECKS)/timing/paths.txt: $(PATHS_INPUTS) $(FUNC_SDC) scripts/worst_paths.tcl
 	@cat $(@D)/paths_SS.txt $(@D)/paths_FF.txt > $@
 
 # The same script must fail on a missing SPEF, and on sign-off figures that disagree with the timing by 1 ps
-worst-paths-bad: $(PATHS_INPUTS) $(FUNC_SDC) scripts/worst_paths.tcl tests/cases/worst_paths_bad.tcl
+worst-paths-bad: $(PATHS_INPUTS) $(CHECK_SDC) scripts/worst_paths.tcl tests/cases/worst_paths_bad.tcl
 	@mkdir -p $(CHECKS)/paths_bad
 	@if $(call worst_paths,SS,setup,$(FINAL_SS_LIBS) $(MACRO_LIBS),$(CHECKS)/paths_bad/missing.spef,$(SIGNOFF_RUN)/report.json,$(CHECKS)/paths_bad/missing_spef.txt); then \
 	  echo "worst paths passed without a SPEF"; exit 1; fi
@@ -691,7 +698,7 @@ ECO_RESERVED_PORTS := $(foreach bit,29 30 31 40 41 42 43 44 45 46 47 48 49 50 51
 ECO_STEP_VARIABLES := CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SPEF=$(ECO_LAYOUT)/21_eco_route.spef \
   PATHS_PORT_GROUP="{reserved descriptor inputs} $(ECO_RESERVED_PORTS)" \
   CHECK_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO)/synth/stages SIGNOFF_RUN=build/signoff/pce_eco \
-  VIEWS=$(ECO_VIEWS) VIEW_DEF=$(ECO_LAYOUT)/final.def LEAKAGE_DEF=$(ECO_LAYOUT)/final.def
+  CHECK_VIEWS=$(ECO_VIEWS) VIEW_DEF=$(ECO_LAYOUT)/final.def LEAKAGE_DEF=$(ECO_LAYOUT)/final.def
 ECO_FIGURES = $(ECO_LAYOUT)/final_summary.txt $(ECO_CHECKS)/timing/clocks.txt $(ECO_CHECKS)/timing/lane_bank.csv \
   $(ECO_CHECKS)/timing/paths.txt $(ECO_CHECKS)/leakage.log $(ECO_CHECKS)/eco-cells.log
 
@@ -736,3 +743,150 @@ eco-equivalence-bad: $(ECO_LAYOUT)/final.def
 	@if $(MAKE) --no-print-directory equivalence CHECK_DEF=$(ECO_LAYOUT)/final.def CHECKS=$(CHECKS)/eco_equivalence_bad \
 	  > $(CHECKS)/eco_equivalence_bad.log 2>&1; then echo "equivalence passed the ECO's netlist against release 1.1's RTL"; exit 1; fi
 	@grep -o 'Verdict: NOT-EQUIVALENT.*' $(CHECKS)/eco_equivalence_bad/equivalence/run.log
+
+# Release 1.3's speed grade, level pce_fast: release 1.2's function laid out afresh at 909 ps in release 1.2's
+# outline, pins and supply grid. The patched RTL is synthesized at the new period, and the layout stages are level
+# pce's, with the level's constraints and the settings that it changes.
+FAST := build/fast
+FAST_SDC := constraints/pce_fast/func.sdc
+FAST_SETTINGS := flow/settings_pce_fast.tcl
+FAST_NETLIST := $(FAST)/synth/synth.v
+FAST_LAYOUT := $(FAST)/layout
+FAST_COMMON := flow/common.tcl flow/settings.tcl $(FAST_SETTINGS) tools/tools.mk $(FAST_SDC)
+FAST_ROUTE_COMMON := $(FAST_COMMON) flow/corners.tcl
+
+.PHONY: fast-synth fast-floorplan fast-place fast-timing-place fast-cts fast-global-route fast-route fast-final
+fast-synth: $(FAST_NETLIST)
+fast-floorplan: $(FAST_LAYOUT)/5_taps.def
+fast-place: $(FAST_LAYOUT)/9_detail_place.def
+fast-cts: $(FAST_LAYOUT)/10_clock_tree.def
+fast-global-route: $(FAST_LAYOUT)/11_global_route.def
+fast-route: $(FAST_LAYOUT)/12_detail_route.def
+fast-final: $(FAST_LAYOUT)/final.def
+
+$(KEYS)/fast_synth.key: $(ECO)/rtl/patched $(SYNTH_SCRIPT) tools/tools.mk $(FAST_SDC)
+$(FAST_NETLIST): $(KEYS)/fast_synth.key
+	@mkdir -p $(FAST)/synth
+	@echo synthesis pce_fast; $(call synth_command,$(FAST)/synth,pce,$(ECO_RTL_FILES),$(FAST_SDC))
+
+# Stage, its input, the common files, and its script where the level has one of its own
+define fast_stage
+$(KEYS)/fast_$(1).key: $(or $(4),flow/$(1).tcl) $(3) $(2)
+$(FAST_LAYOUT)/$(1).def: $(KEYS)/fast_$(1).key
+	@mkdir -p $(FAST_LAYOUT)
+	@echo layout pce_fast $(1); LEVEL_SETTINGS=$(FAST_SETTINGS) \
+	  FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	  $$(call pnr_command,$(FAST_LAYOUT),$(FAST_NETLIST),$(FAST_SDC),$(or $(4),flow/$(1).tcl))
+endef
+
+$(eval $(call fast_stage,1_floorplan,$(FAST_NETLIST),$(FAST_COMMON)))
+$(eval $(call fast_stage,2_macros,$(FAST_LAYOUT)/1_floorplan.def,$(FAST_COMMON)))
+# Pins from the committed pin order, which is release 1.2's
+$(eval $(call fast_stage,3_pins,$(FAST_LAYOUT)/2_macros.def $(PIN_ORDER_DOC),$(FAST_COMMON),flow/3_pins_from_order.tcl))
+$(eval $(call fast_stage,4_grid,$(FAST_LAYOUT)/3_pins.def,$(FAST_COMMON)))
+$(eval $(call fast_stage,5_taps,$(FAST_LAYOUT)/4_grid.def,$(FAST_COMMON)))
+$(eval $(call fast_stage,6_scan_swap,$(FAST_LAYOUT)/5_taps.def,$(FAST_COMMON)))
+$(eval $(call fast_stage,7_global_place,$(FAST_LAYOUT)/6_scan_swap.def,$(FAST_COMMON)))
+$(eval $(call fast_stage,8_scan_stitch,$(FAST_LAYOUT)/7_global_place.def,$(FAST_COMMON)))
+$(eval $(call fast_stage,9_detail_place,$(FAST_LAYOUT)/8_scan_stitch.def,$(FAST_COMMON)))
+$(eval $(call fast_stage,10_clock_tree,$(FAST_LAYOUT)/9_detail_place.def,$(FAST_ROUTE_COMMON)))
+$(eval $(call fast_stage,11_global_route,$(FAST_LAYOUT)/10_clock_tree.def,$(FAST_ROUTE_COMMON)))
+$(eval $(call fast_stage,12_detail_route,$(FAST_LAYOUT)/11_global_route.def,$(FAST_ROUTE_COMMON)))
+$(eval $(call fast_stage,13_eco,$(FAST_LAYOUT)/12_detail_route.def,$(FAST_ROUTE_COMMON)))
+$(eval $(call fast_stage,14_final,$(FAST_LAYOUT)/13_eco.def,$(FAST_ROUTE_COMMON)))
+
+# Timing at placement, both modes, slow corner
+fast-timing-place: $(FAST_LAYOUT)/timing_func.txt $(FAST_LAYOUT)/timing_shift.txt
+
+$(FAST_LAYOUT)/timing_func.txt: $(FAST_LAYOUT)/9_detail_place.def $(FAST_SDC) flow/report_timing.tcl
+$(FAST_LAYOUT)/timing_shift.txt: $(FAST_LAYOUT)/9_detail_place.def $(SHIFT_SDC) flow/report_timing.tcl
+$(FAST_LAYOUT)/timing_%.txt:
+	@echo timing pce_fast $*; LEVEL_SETTINGS=$(FAST_SETTINGS) TIMING_STAGE=9_detail_place TIMING_MODE=$* \
+	  TIMING_SDC=$(if $(filter func,$*),$(FAST_SDC),$(SHIFT_SDC)) \
+	  $(call pnr_command,$(FAST_LAYOUT),$(FAST_NETLIST),$(FAST_SDC),flow/report_timing.tcl)
+	@cat $@
+
+# Threshold-voltage swap of the filled layout, as for level pce, with the level's guards
+fast_vt_stage = LEVEL_SETTINGS=$(FAST_SETTINGS) FAST_LIB_FILES="$(FINAL_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(FINAL_TYPICAL_LIB_FILES)" \
+  $(call pnr_final_command,$(FAST_LAYOUT),$(FAST_NETLIST),$(FAST_SDC),flow/$(1).tcl)
+fast_vt_check = LEVEL_SETTINGS=$(FAST_SETTINGS) $(layout_views) LIB_FILES="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  RESULTS_DIR=$(FAST_LAYOUT) SDC_FILE=$(FAST_SDC) VT_CORNER=$(1) VT_SWAPS_IN=$(FAST_LAYOUT)/$(3) VT_SWAPS_OUT=$(FAST_LAYOUT)/$(4) \
+  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/15_vt_check.tcl > $(FAST_LAYOUT)/15_vt_check_$(1).log 2>&1
+
+$(KEYS)/fast_15_vt_swap.key: $(VT_SWAP_SCRIPTS) $(FAST_ROUTE_COMMON) $(FAST_LAYOUT)/14_final.def
+$(FAST_LAYOUT)/final.def: $(KEYS)/fast_15_vt_swap.key
+	@echo layout pce_fast 15_vt_hold; $(call fast_vt_stage,15_vt_hold)
+	@echo layout pce_fast 15_vt_swap; $(call fast_vt_stage,15_vt_swap)
+	@echo layout pce_fast 15_vt_check slow; $(call fast_vt_check,slow,$(FINAL_LAYOUT_LIBS),15_vt_swap_cells.txt,15_vt_checked_slow.txt)
+	@echo layout pce_fast 15_vt_check fast; $(call fast_vt_check,fast,$(FINAL_FAST_LIB_FILES),15_vt_checked_slow.txt,15_vt_checked.txt)
+	@echo layout pce_fast 15_vt_apply; $(call fast_vt_stage,15_vt_apply)
+
+# GDS and hand-off views of the speed grade, made as those of release 1.1, under build/fast/views
+FAST_VIEWS := $(FAST)/views
+FAST_VIEW_SDC := $(FAST_VIEWS)/func_without_drivers.sdc
+
+.PHONY: fast-gds fast-views
+fast-gds: $(FAST_LAYOUT)/final.gds
+fast-views: $(FAST_LAYOUT)/final.gds $(FAST_VIEWS)/pce.lef $(foreach corner,$(VIEW_CORNERS),$(FAST_VIEWS)/$(corner)/pce.lib)
+
+$(KEYS)/fast_gds.key: $(FAST_LAYOUT)/final.def flow/15_gds.py
+$(FAST_LAYOUT)/final.gds: $(KEYS)/fast_gds.key
+	@echo gds pce_fast; $(KLAYOUT) -zz -r flow/15_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(FAST_LAYOUT)/final.def -rd top=pce \
+	  -rd lefs="$(TECH_LEF) $(FINAL_CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
+	  > $(FAST_LAYOUT)/15_gds.log 2>&1
+
+$(KEYS)/fast_views.key: flow/16_views.tcl $(FAST_COMMON) $(SHIFT_SDC) $(FAST_LAYOUT)/final.def
+$(FAST_VIEWS)/pce.lef $(FAST_VIEWS)/pce.v $(FAST_VIEWS)/pce_func.sdc $(FAST_VIEWS)/pce_shift.sdc &: $(KEYS)/fast_views.key
+	@mkdir -p $(FAST_VIEWS)
+	@echo views pce_fast; LEVEL_SETTINGS=$(FAST_SETTINGS) FINAL_DATABASE=$(FAST_LAYOUT)/final.odb MODE_SDC_FILES="$(FAST_SDC) $(SHIFT_SDC)" \
+	  $(call pnr_final_command,$(FAST_VIEWS),$(FAST_NETLIST),$(FAST_SDC),flow/16_views.tcl)
+
+$(FAST_VIEW_SDC): $(FAST_SDC)
+	@mkdir -p $(@D)
+	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(KEYS)/fast_timing_view.key: flow/16_timing_view.tcl $(FAST_ROUTE_COMMON) $(FAST_VIEW_SDC) $(FAST_LAYOUT)/final.def
+$(FAST_VIEWS)/%/pce.lib $(FAST_VIEWS)/%/pce.spef: $(KEYS)/fast_timing_view.key
+	@mkdir -p $(FAST_VIEWS)/$*
+	@echo views pce_fast $*; LEVEL_SETTINGS=$(FAST_SETTINGS) FINAL_DATABASE=$(FAST_LAYOUT)/final.odb VIEW_CORNER=$* \
+	  FAST_LIB_FILES="$(FINAL_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(FINAL_TYPICAL_LIB_FILES)" \
+	  $(call pnr_final_command,$(FAST_VIEWS)/$*,$(FAST_NETLIST),$(FAST_VIEW_SDC),flow/16_timing_view.tcl)
+
+# Sign-off of the speed grade, level pce_fast, and the project's checks of its final layout
+FAST_CONFIG := signoff/pce_fast.toml
+FAST_CHECKS := build/checks/fast
+FAST_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table worst-paths \
+  equivalence check-views pin-order leakage vt-swaps
+FAST_STEP_VARIABLES := CHECK_DEF=$(FAST_LAYOUT)/final.def CHECK_SPEF=$(FAST_LAYOUT)/13_eco.spef CHECK_SDC=$(FAST_SDC) \
+  LEVEL_SETTINGS=$(FAST_SETTINGS) SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt \
+  CHECK_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(FAST)/synth/stages SIGNOFF_RUN=build/signoff/pce_fast \
+  CHECK_VIEWS=$(FAST_VIEWS) VIEW_DEF=$(FAST_LAYOUT)/final.def LEAKAGE_DEF=$(FAST_LAYOUT)/final.def \
+  LEAKAGE_SDC=$(FAST_SDC) VT_SWAPS=$(FAST_LAYOUT)/15_vt_checked.txt
+FAST_FIGURES = $(FAST_LAYOUT)/final_summary.txt $(FAST_CHECKS)/timing/clocks.txt $(FAST_CHECKS)/timing/lane_bank.csv \
+  $(FAST_CHECKS)/timing/paths.txt $(FAST_CHECKS)/leakage.log $(FAST_CHECKS)/vt-swaps.log
+
+.PHONY: signoff-fast fast-checks fast-signoff-early
+signoff-fast: $(ECO)/rtl/patched $(ECO)/tb/patched fast-views
+	$(call signoff_level,$(FAST_CONFIG),$(FAST_CHECKS),$(FAST_STEPS),$(FAST_STEP_VARIABLES),$(FAST_FIGURES))
+
+# The project's checks of the speed grade's final layout again, after a sign-off run of the level
+fast-checks: $(ECO)/rtl/patched fast-views
+	$(call own_checks,$(FAST_CONFIG),$(FAST_CHECKS),$(FAST_STEPS),$(FAST_STEP_VARIABLES),$(FAST_FIGURES))
+
+fast-signoff-early: $(ECO)/rtl/patched $(ECO)/tb/patched $(FAST_LAYOUT)/9_detail_place.def
+	signoff run -j 4 $(FAST_CONFIG) --early $(FAST_LAYOUT)/9_detail_place.def --out build/signoff-fast-early
+
+# The project's checks of the speed grade's placed layout, which CI runs: make fast-placed-CHECK, for the checks
+# check-floorplan, check-slvt, check-scan-shift, pin-order and equivalence
+FAST_PLACED_VARIABLES := CHECK_DEF=$(FAST_LAYOUT)/9_detail_place.def LEVEL_SETTINGS=$(FAST_SETTINGS) \
+  SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt CHECK_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(FAST)/synth/stages \
+  CHECKS=build/checks/fast_placed
+
+fast-placed-%: $(ECO)/rtl/patched $(FAST_LAYOUT)/9_detail_place.def
+	@$(MAKE) --no-print-directory $* $(FAST_PLACED_VARIABLES)
+
+# Pictures of the speed grade's final layout, committed with its record: units and straps, and threshold voltages
+.PHONY: fast-pictures
+fast-pictures: $(FAST_LAYOUT)/final.def flow/picture_floorplan.py flow/picture_vt.py
+	@echo picture pce_fast; $(layout_views) PICTURE_DEF=$< PICTURE_PNG=doc/images/pce_fast.png python3 flow/picture_floorplan.py
+	@$(layout_views) PICTURE_DEF=$< PICTURE_PNG=doc/images/pce_fast_vt.png python3 flow/picture_vt.py

@@ -281,7 +281,7 @@ report_stage 10_clock_tree_before_repair
 # Setup at the slow corner, hold at the fast one
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_repair_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -55,7 +55,7 @@ report_stage 11_global_route_before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_repair_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -9,6 +9,12 @@ load_clocked_stage 11_global_route
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The markers of the last stage's route are stored with the layout, and a route that leaves no edge over capacity
+# writes those old markers into its report, so they are removed first.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 set report $results/12_global_route_overflow.rpt
 file delete $report
 global_route -congestion_iterations 100 -congestion_report_file $report -verbose

@@ -50,7 +50,7 @@ if {[misses]} {
     repair_design
     repair_timing -setup -setup_margin 0
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_repair_setup_margin
 
     # Only new and resized cells move
     set locked {}

@@ -6,12 +6,14 @@ set corner $::env(VT_CORNER)
 set results $::env(RESULTS_DIR)
 set start $results/14_final
 
-# Guards in ps
-# Setup keeps 5 ps over the 45 ps that func must keep at SS. An interface or crossing may lose at most 7 ps of its
-# slack before the swap, which leaves 3 ps to its limit. Hold keeps 2 ps over the 5 ps that it must keep at FF.
-set guard_setup 50.0
-set class_margin 7.0
-set guard_hold 7.0
+# Guards in ps, from the settings of the level
+source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
+set guard_setup $vt_check_setup
+set class_margin $vt_check_class_margin
+set guard_hold $vt_check_hold
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {

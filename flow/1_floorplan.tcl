@@ -21,10 +21,16 @@ foreach inst [$block getInsts] {
 }
 
 # Core of about 3:2, long edge south, in whole rows and sites
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
+# A level that must fit an outline fixed earlier gives its core in rows and sites.
+if {[info exists fixed_core_rows]} {
+    set rows $fixed_core_rows
+    set sites $fixed_core_sites
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
+    set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -1,6 +1,10 @@
 # Reading, constraints and saving shared by the layout stages
 
 source [file join [file dirname [info script]] settings.tcl]
+# A level other than pce changes some settings in a file of its own
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
 set_thread_count $::env(NUM_CORES)
 set results $::env(RESULTS_DIR)
 

@@ -57,6 +57,8 @@ set clock_max_skew 40
 set clock_cluster_size 24
 set setup_margin 10
 set hold_margin 5
+# Setup slack in ps that hold repair must leave on the paths that it pads
+set hold_repair_setup_margin 0
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 # Hold repair at the fast corner padded about 2,500 flop inputs with 10,300 buffers. The delay cells give
 # several buffers' delay in one cell, so they are freed for the repairs of the layout.
@@ -84,3 +86,15 @@ set extraction_rules rcx_patterns.rules
 set eco_hold_margin 8
 # Gaps beside SLVT cells take SLVT fillers, so each flavour has its own.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Threshold-voltage swap
+# Guards in ps that the check in the open timer holds. Setup keeps 5 ps over the 45 ps that func must keep at SS.
+# An interface or crossing may lose at most 7 ps of its slack before the swap, which leaves 3 ps to its limit. Hold
+# keeps 2 ps over the 5 ps that it must keep at FF.
+set vt_check_setup 50.0
+set vt_check_class_margin 7.0
+set vt_check_hold 7.0
+# The router's timer reads setup up to 10 ps better than sign-off on the port paths, so its guard stands 10 ps
+# higher. Its hold guard stands 1 ps higher, and lies under the worst hold slack of the filled layout at FF (9.6 ps).
+set vt_router_setup_offset 10.0
+set vt_router_hold_offset 1.0

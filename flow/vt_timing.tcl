@@ -3,12 +3,9 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set start_stage 14_final
 
-# Guards in ps, against the timing of these sessions
-# The router's timer reads setup up to 10 ps better than sign-off on the port paths, so its guard stands 10 ps over
-# the one that the check in the open timer holds (flow/15_vt_check.tcl). The hold guard leaves 3 ps over the 5 ps
-# that hold must keep at FF, and lies under the worst hold slack of the filled layout there (9.6 ps).
-set guard_setup 60.0
-set guard_hold 8.0
+# Guards in ps, against the timing of these sessions, over those of the check in the open timer
+set guard_setup [expr {$vt_check_setup + $vt_router_setup_offset}]
+set guard_hold [expr {$vt_check_hold + $vt_router_hold_offset}]
 
 # Libraries of every flavour at one corner
 # Each corner has a session of its own, because with both loaded the generated ctl_clk takes latency from both.

@@ -1,5 +1,8 @@
 # Floorplan and scan rules of a placed DEF, against the flow's settings
 source [file join [file dirname [info script]] .. flow settings.tcl]
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {

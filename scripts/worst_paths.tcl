@@ -336,16 +336,17 @@ worst "ctl_clk setup at $corner, register to register" max -from $control -to $c
 worst "clk to ctl_clk setup at $corner" max -from $core -to $control
 worst "ctl_clk to clk setup at $corner" max -from $control -to $core
 
-# Interfaces: external delay of each side, period of its clock
+# Interfaces: external delay of each side, and its clock, whose period the constraints give
 set interfaces {
-    media_in  "media in"                 650 1000
-    media_out "media out"                650 1000
-    desc      "descriptor"               450 1000
-    cpl       "completion"               450 1000
-    wnotify   "write notify"             450 1000
-    axil      "AXI4-Lite"                800 2000
+    media_in  "media in"                 650 clk
+    media_out "media out"                650 clk
+    desc      "descriptor"               450 clk
+    cpl       "completion"               450 clk
+    wnotify   "write notify"             450 clk
+    axil      "AXI4-Lite"                800 ctl_clk
 }
-foreach {prefix name budget period} $interfaces {
+foreach {prefix name budget clock} $interfaces {
+    set period [format %g [get_property [get_clocks $clock] period]]
     foreach direction {input output} {
         set ports [get_ports -quiet -filter "direction == $direction" ${prefix}_*]
         set title "$name $direction ports ${prefix}_* at $corner"
