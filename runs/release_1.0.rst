@@ -90,6 +90,22 @@ pin-order              ``doc/pin_order.rst`` equals the layout's pin order, medi
 Sign-off's rtl check passed with 8 of its 97,002 compare points (free-entry counts of the encode windows) resting
 on 20,000 random cycles rather than a proof.
 
+Views and coverage
+------------------
+
+``make signoff`` in a clean checkout of 435ff99 still rebuilds the release: GDS, abstract LEF, the scan-inserted
+netlist, the SDC of each mode, and Liberty and SPEF for the slow, typical and fast corners, in ``build/flow/``. The
+cells are all LVT but 2.8% SLVT (LVT 97.2%). The integration notes (``doc/integration.rst``) give the outline and
+pins, supplies and bumps, power, clocks, resets, port budgets, scan and the views.
+
+The sign-off command checked function (bench, coverage, mutants, gate-level simulation, equivalence, rtl and
+structure checks), timing in both modes at SS, TT and FF with its own extraction, clocks, electrical rules,
+placement, grid, routing, static IR drop, power, DRC on its sample of windows, LVS, both goals and the record. The
+project's own scripts checked, in the same run, the four-state reset, the floorplan rules, the SLVT share, scan shift
+through every chain, clock and port-register latency, the lane-to-bank table, the worst paths, equivalence of the
+final netlist, and the agreement of the views and of the pin order. The interface figures of this release stand
+beside release 1.1's in release_1.1.rst.
+
 What was not run or rests on an estimate
 ----------------------------------------
 
@@ -99,4 +115,5 @@ What was not run or rests on an estimate
 - The antenna check had nothing to judge, since the kit has no antenna rules.
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not constrained or timed.
 - The faulty-input runs of the new own checks were made on signoff-5's layout (handoff_checks.rst), not in this run.
-- Six mutants survive (README, known misses).
+- Six mutants survive (integration notes, "Known limitations").
+- The block was not timed together with its second instance at the chip.

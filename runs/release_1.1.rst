@@ -109,6 +109,33 @@ All thirteen passed: four-state reset 12 of 12, floorplan 113 rules, SLVT share 
 the final netlist, clock report, lane-to-bank table 32 of 32, worst paths 16 classes, equivalence of the final
 netlist (EQUIVALENT, checked proof), view agreement 23 of 23, pin order, leakage of both layouts and the swap table.
 
+The swap and the goals
+----------------------
+
+After fill, the stage ``15_vt_swap`` swaps each cell whose paths have slack to spare to its RVT twin, and SLVT cells
+back to LVT. The swaps are chosen in the router's timer and checked in OpenROAD as sign-off times the layout, with
+guards of 50 ps setup at SS, 7 ps hold at FF and at most 7 ps lost on any interface or crossing
+(leakage_recovery.rst). The clock tree and the clock gates keep their flavour. The frozen check holds the result to
+the filled layout: no cell added, moved or removed, and the clock tree, pins, pin order, outline and every wiring
+layer unchanged. The GDS, abstract LEF, netlist, Liberty and SPEF take the new cells, so a chip timing session must
+read the Liberty files of all three flavours (``doc/integration.rst``). ``make vt-picture`` draws the cells by
+flavour in ``doc/images/pce_vt.png``.
+
+The release had two goals of its own, both met:
+
+============================ =============================== ====================================================
+Goal                         Limit                           Release 1.1 (signoff-7)
+============================ =============================== ====================================================
+standard-cell leakage, SS    at least 40% below release 1.0  476.2 uW, 74.4% below (44.2 uW at TT, 78.4% below)
+power at TT, workload run    no higher than release 1.0      175.65 mW against 177.1 mW
+============================ =============================== ====================================================
+
+By share of cells the layout is 90.2% RVT, 9.3% LVT (4,063 of them in the clock tree) and 0.4% SLVT, against 97.2%
+LVT and 2.8% SLVT in release 1.0. The register files add 2,191.3 uW of leakage. The scan chains hold 31,388 flops.
+Synthesis gave 100,394 cells, and the routed layout holds 122,803 with scan, tree and repair, at 62.8% utilization.
+The count-table lookup takes 5 cycles, asserted in every bench run. signoff-9 rebuilt this release byte for byte
+(release_1.2.rst).
+
 Not run or estimated
 --------------------
 

@@ -160,6 +160,27 @@ The own checks' output also carries make's warnings that the ECO's view rules ov
 when the checks are run with the ECO's view folder; the ECO rules are the ones meant, and the warnings change no
 result.
 
+The change
+----------
+
+Release 1.2 makes the block refuse a page whose descriptor has a reserved bit set (bits 31 to 29 or 63 to 40) as
+malformed, with status 2, and ``ID`` reads ``0x50434502`` (``doc/interface.rst``). The RTL, bench and flow of release
+1.1 stay frozen. The change is ``eco/rtl.patch`` and ``eco/bench.patch``, which make applies to copies under
+``build/eco/``, and an ECO on release 1.1's final layout (``flow/20_eco_edit.tcl`` to ``22_eco_final.tcl``). The
+fan-in cones of the four changed registers are synthesized from the patched RTL and copied into the layout, 27 dead
+gates are removed, the 186 new cells are placed in free sites with no start cell moving, and 332 nets are routed
+again (eco_desc_reserved.rst). Level ``pce_eco`` (``signoff/pce_eco.toml``) has the same limits as level ``pce`` and
+a frozen table against release 1.1's layout, whose ``except`` list names the 27 removed cells. Its views are built
+under ``build/eco/`` (``make eco-views``), and ``make eco-picture`` draws the added and removed cells in
+``doc/images/pce_eco.png``.
+
+The timing targets of the release were func setup of at least +45 ps at SS and hold of at least +5 ps at FF, both
+met (tables above). The project's twelve checks of the ECO layout all passed: four-state reset 12 of 12, floorplan
+113 rules, SLVT share, scan shift 16 of 16 chains, clock report, lane-to-bank table, worst paths, equivalence, views
+23 of 23, pin order, leakage and ECO cells 5 of 5. The own equivalence check also reports NOT-EQUIVALENT between
+the final ECO netlist and release 1.1's RTL (``make eco-equivalence-bad``). The six surviving mutants are those of
+release 1.1.
+
 Not run or estimated
 --------------------
 

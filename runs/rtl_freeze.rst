@@ -20,4 +20,4 @@ aspect          1.498, long edge south own floorplan check, signoff-4
 =============== ====================== ================
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit
-message and in its run record. The figures of the block at the freeze stand in the README and in signoff_final.rst.
+message and in its run record. The figures of the block at the freeze stand in signoff_final.rst.
