@@ -205,9 +205,10 @@ core period with hold on the common edges, the media outputs (197 ps for clock t
      - No named lever closed the media output's ready input (-36 ps in release 1.0's layout). SLVT was already on its
        last cells, and a shorter insertion buys only a tenth of its change.
      - high
-     - The layout at 909 ps rebuilds the enable tree with SLVT buffers and inverters along the output row. The
-       output registers may be clocked up to 45 ps later if that is not enough.
-     - Runs fast-1 and fast-2 (``runs/speed_grade.rst``), sign-off's setup check of level ``pce_fast``
+     - The layout at 909 ps rebuilds the enable tree with SLVT buffers and inverters along the output row, and hold
+       repair leaves 10 ps of setup on the paths that it pads. The output registers may be clocked up to 45 ps later
+       if that is not enough.
+     - Runs fast-1 to fast-3 (``runs/speed_grade.rst``), sign-off's setup check of level ``pce_fast``
    * - T3
      - The ready input enables 2 x 258 registers, not 258.
      - low

@@ -557,9 +557,10 @@ uncertainty. The 5% derates cost more. The input delay counts from the mean cloc
 with the late derate, and the capturing register is clocked with the early one, so about 300 ps of insertion at SS
 take some 30 ps from every port path. A register at the mean then has about 176 ps for its input path at SS. The
 media output's ready input is the hardest case, because it enables the 2 x 258 registers of the output stage, which
-stand along 123 um of the south edge. Its path ran to 190 ps in release 1.0, so its registers are clocked up to
-45 ps after the other port registers (within the port-register skew limit of 5% of the period, 45 ps), and its
-enable tree is placed along their row.
+stand along 123 um of the south edge. Its path ran to 190 ps in release 1.0. Synthesis and repair for 909 ps rebuild
+its enable tree with SLVT cells along the row of registers, and hold repair must not pad it into its setup margin.
+Should that not be enough, the output registers can be clocked up to 45 ps later than the other port registers,
+within the port-register skew limit of 5% of the period.
 
 Hold works the other way. The minimum input delay is 0, so a media input may change at the mean clock arrival
 itself. At FF the derates move the two clock arrivals some 16 ps apart, and the path into each input register must
@@ -570,15 +571,16 @@ is about twice as long, so a media input keeps a window of roughly 70 ps to 176 
 
 The two crossings keep one core period, 909 ps. A ``clk`` register launches on every ``clk`` edge, so the path into
 ``ctl_clk`` is captured 909 ps after the last launch before a ``ctl_clk`` edge, and a ``ctl_clk`` register's data is
-captured by the first ``clk`` edge after its own, 909 ps later. Hold is checked on the common edges. The four-cycle bank read and the five-cycle count-table lookup keep their register stages,
-so each stage of them has 909 ps, less uncertainty and the 10% derates of the register files' typical view. That
-view has no slow corner, so the slack of the stages into and out of a register file is an estimate at SS.
+captured by the first ``clk`` edge after its own, 909 ps later. Hold is checked on the common edges. The four-cycle
+bank read and the five-cycle count-table lookup keep their register stages, so each stage of them has 909 ps, less
+uncertainty and the 10% derates of the register files' typical view. That view has no slow corner, so the slack of the
+stages into and out of a register file is an estimate at SS.
 
 Timing the existing layouts at 909 ps (``runs/speed_grade.rst``) showed where the period bites. Release 1.0's
 layout, LVT with 9.6% SLVT, failed only on the media output's ready input (-36 ps), the write-notify address compare
-(-24 ps) and five encode-lane paths (-9 ps). The lane-to-bank reads, the count table and both
-crossings passed. So the speed grade keeps release 1.2's floorplan and macro places, and takes its speed from the
-threshold voltage and the clock tree:
+(-24 ps) and five encode-lane paths (-9 ps). The lane-to-bank reads, the count table and both crossings passed.
+So the speed grade keeps release 1.2's floorplan and macro places, and takes its speed from the threshold voltage
+and from synthesis and repair at the new period:
 
 * Synthesis and repair map to LVT and SLVT, as release 1.0 was built. Flip-flops and clock buffers are LVT.
   The SLVT share stays under the 25% limit (10.1% in the first placed layout, ``runs/speed_grade.rst``).
@@ -586,6 +588,8 @@ threshold voltage and the clock tree:
   Its guards for 909 ps keep 5 ps of setup at SS and 7 ps of hold at FF in the open timer, and 10 ps and 1 ps more
   in the router's timer, so that leakage is no higher than the speed needs.
 * Hold is kept at +5 ps or more at FF in both modes, the margin that flat timing in the chip takes from a block.
+  Hold repair leaves 10 ps of setup in the router's timer on every path that it pads, since that timer reads port
+  paths up to 10 ps better than sign-off.
 
 The static drop rises with the clock. The register files' Liberty power scales with frequency and the 3 mW of the
 requirements stays, so their 144.5 mW become about 154 mW. The standard cells' switching power also scales with the

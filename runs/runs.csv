@@ -39,3 +39,9 @@ signoff-eco-1,final (pce_eco),48.7,0.0,8.4,0,0,122962,62.8,eco_desc_reserved.rst
 signoff-8,final,48.7,0.0,8.4,0,0,122803,62.8,eco_desc_reserved.rst
 signoff-9,final,48.7,0.0,8.4,0,0,122803,62.8,release_1.2.rst
 signoff-9,final (pce_eco),48.7,0.0,8.4,0,0,122962,62.8,release_1.2.rst
+step1-1.0,release 1.0 at 909 ps,-36.0,-5264.4,9.7,,,122803,62.8,speed_grade.rst
+step1-1.2,release 1.2 at 909 ps,-42.3,-27013.6,8.4,,,122962,62.8,speed_grade.rst
+fast-1,14_final (pce_fast),5.3,0.0,7.2,0,0,122468,62.7,speed_grade.rst
+fast-2,14_final (pce_fast),0.1,0.0,9.5,0,0,122489,62.7,speed_grade.rst
+fast-2-vt,15_vt_check (pce_fast),-0.1,,,,,122489,62.7,speed_grade.rst
+fast-3,14_final (pce_fast),6.3,0.0,7.8,0,0,122186,62.6,speed_grade.rst

@@ -89,3 +89,95 @@ tenth of its change there, and the last cells of the path are SLVT already, so t
 shorter: rebuilt for 909 ps and placed along the row of output registers. The write-notify path is a 29-bit address
 compare that runs through eleven cells of page control. Page control stands by the west pins, so the loss is in the
 cells, which synthesis for 909 ps can restructure.
+
+Runs
+----
+
+fast-1: first layout at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL synthesized at 909 ps gives 100,604 cells (21,257.6 um2), against 100,489 at 1,000 ps, so the
+period costs the netlist almost nothing. The flow ran with level ``pce``'s settings, release 1.2's outline and the
+new constraints. Placement put 108,959 cells at 60.2% with 10.1% SLVT, and the media output's ready input again set
+the worst slack after the tree (-36.8 ps before repair, +0.2 ps after, in the router's timer). Two things stopped
+the layout from being the speed grade:
+
+* Detailed routing did not start. Its own global route ended with no edge over capacity, but its congestion report
+  held one edge from the route of the global-route stage, whose markers are stored with the layout and written
+  again by a later route that leaves none (``GRT-1279``). ``flow/12_detail_route.tcl`` now removes the stored markers
+  before it routes, and the route then passed.
+* The pin placer put the west and north pins (descriptor, completion, write notify, AXI4-Lite) from the new
+  netlist, so AXI4-Lite pins moved against release 1.2 and ``make pin-order`` failed. The level now places every
+  pin from ``doc/pin_order.rst``, the committed pin order of release 1.2, in ``flow/3_pins_from_order.tcl``, with
+  the pin placer's 84 nm depth for those groups.
+
+Sign-off's slack check on the filled layout (``--only slack``) read setup +5.3 ps at SS, +67.3 at TT and +98.2 at
+FF, and hold +7.2 ps at FF, so the timing itself closed at the first try.
+
+fast-2: release 1.2's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the pins from the pin order the layout routed with no marker and 122,489 cells (62.7%), and the router's timer
+read +2.1 ps of setup and +8.3 ps of hold at FF. Sign-off's slack check read +0.1 ps of setup at SS and +9.5 ps of
+hold at FF. The worst paths are again the ready input into the output registers. In the open timer:
+
+.. code-block:: text
+
+   650.0  984.7 v input external delay
+    18.9 1008.1 v input9356/Y (BUFx6f_ASAP7_75t_SL)
+   ...          AOI21, 4 inverters and a buffer, all SLVT, along the output row
+    20.8 1122.9 ^ remap12615/Y (AO22x1_ASAP7_75t_SL)
+    24.9 1147.8 ^ hold25485/Y (HB1xp67_ASAP7_75t_L)
+         1147.9   data arrival time
+          -2.8   slack (VIOLATED)
+
+The enable tree and its multiplexer now take 138 ps where release 1.0's took 190, but the ECO's hold repair put a 25
+ps delay cell in front of the register. At FF the same path holds +25.0 ps with it and +13.4 ps without, so the cell
+was not needed for sign-off's hold and took the whole setup margin. Hold repair in the flow sees the port paths more
+pessimistically than sign-off, and leaves setup at zero in its own timer, which reads up to 10 ps better than sign-off
+there.
+The threshold-voltage swap of fast-2 then stopped, as it must: its check in the open timer read +0.1 ps on the ready
+paths before the swap and -0.1 ps after it, under the 5 ps guard, and there was no slack left to give.
+
+fast-3: hold repair that leaves setup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair in the tree, global-route and ECO stages now keeps 10 ps of setup in the router's timer on every path
+that it pads (``hold_repair_setup_margin``), the same 10 ps by which that timer reads port paths better than
+sign-off. The rest of the flow is fast-2's. The router's timer read +9.3 ps of setup after the ECO and +3.5 ps of hold
+at FF, where a few port inputs kept less than the ECO's 8 ps hold margin. Sign-off's slack check:
+
+.. list-table:: Sign-off's slack on the filled layouts, ps
+   :header-rows: 1
+
+   * - Run
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - fast-1
+     - +5.3
+     - +67.3
+     - +98.2
+     - +26.1
+     - +15.3
+     - +7.2
+   * - fast-2
+     - +0.1
+     - +62.9
+     - +95.9
+     - +27.7
+     - +16.4
+     - +9.5
+   * - fast-3
+     - +6.3
+     - +68.0
+     - +101.4
+     - +24.3
+     - +16.1
+     - +7.8
+
+The hold that the flow left under its own margin was not short at sign-off (+7.8 ps at FF), and the ready paths got
+their setup back. fast-3 is the layout that goes on to the threshold-voltage swap and sign-off.
