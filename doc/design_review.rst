@@ -223,7 +223,7 @@ core period with hold on the common edges, the media outputs (197 ps for clock t
    * - T5
      - Release 1.0's layout was called all-LVT in one place and LVT with 9.6% SLVT in another.
      - low
-     - Both documents say LVT with 9.6% SLVT.
+     - Both documents say LVT with 2.8% SLVT, the share of release 1.0's final layout (9.6% was its placed layout's).
      - ``runs/speed_grade.rst``, ``doc/spec.rst``
    * - T6
      - Release 1.2's hold figure was claimed for release 1.0's layout, whose cells differ.

@@ -577,7 +577,7 @@ uncertainty and the 10% derates of the register files' typical view. That view h
 stages into and out of a register file is an estimate at SS.
 
 Timing the existing layouts at 909 ps (``runs/speed_grade.rst``) showed where the period bites. Release 1.0's
-layout, LVT with 9.6% SLVT, failed only on the media output's ready input (-36 ps), the write-notify address compare
+layout, LVT with 2.8% SLVT, failed only on the media output's ready input (-36 ps), the write-notify address compare
 (-24 ps) and five encode-lane paths (-9 ps). The lane-to-bank reads, the count table and both crossings passed.
 So the speed grade keeps release 1.2's floorplan and macro places, and takes its speed from the threshold voltage
 and from synthesis and repair at the new period:

@@ -45,3 +45,5 @@ fast-1,14_final (pce_fast),5.3,0.0,7.2,0,0,122468,62.7,speed_grade.rst
 fast-2,14_final (pce_fast),0.1,0.0,9.5,0,0,122489,62.7,speed_grade.rst
 fast-2-vt,15_vt_check (pce_fast),-0.1,,,,,122489,62.7,speed_grade.rst
 fast-3,14_final (pce_fast),6.3,0.0,7.8,0,0,122186,62.6,speed_grade.rst
+signoff-fast-1,final (pce_fast),5.4,0.0,8.2,0,0,122186,62.6,speed_grade.rst
+signoff-fast-2,final (pce_fast),5.4,0.0,8.2,0,0,122186,62.6,speed_grade.rst

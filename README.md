@@ -16,35 +16,38 @@ dictionary N south-east and the media pins south. Cells are coloured by unit, an
 ## Targets and results
 
 Releases 1.1 and 1.2 are signed off. The figures of levels `pce` and `pce_eco` come from signoff-9, the release run
-of commit 1a2485b, which rebuilt level `pce` byte for byte with the figures of signoff-7. Slack is in ps at SS unless
+of commit 1a2485b, which rebuilt level `pce` byte for byte with the figures of signoff-7. Level `pce_fast`, the
+1.1 GHz speed grade, is signed off on its own by signoff-fast-2 (`make signoff-fast`, with `--record`) at commit
+3b36dbe, which gave the same figures as signoff-fast-1. Release 1.3, one commit whose `make signoff` passes all
+three levels from a clean checkout, has not been run yet. Slack is in ps at SS unless
 noted, with TNS 0 everywhere. Interface cells give the worst input/output path from `scripts/worst_paths.tcl`, and
 *own* marks the project's other scripts.
 
 | Target | Limit | `pce`, release 1.1 | `pce_eco`, release 1.2 | `pce_fast`, release 1.3 |
 |---|---|---|---|---|
-| `clk` setup, func, SS, TT, FF | 1,000 ps (`pce_fast` 909 ps), uncertainty 30 ps | +48.7, +120.4, +160.6 | +48.7, +119.8, +161.4 | open, not yet signed off |
-| Setup, shift, SS and FF | 10 ns | +7,642.0, +7,794.9 | +7,642.0, +7,794.9 | open, not yet signed off |
-| Hold at SS, TT, FF, both modes | uncertainty 10 ps | +24.7, +16.0, +8.4 | +24.7, +16.0, +8.4 | open, not yet signed off |
-| `ctl_clk` setup, SS | 2,000 ps, uncertainty 60 ps | +1,354.5; crossings +231.0 to `ctl_clk`, +495.0 to `clk` | crossings +238.4, +498.4 | open, not yet signed off |
-| Media in, media out | 650 ps outside | +88.8/+133.8, +48.7/+121.9 | +88.8/+133.8, +48.7/+121.8 | open, not yet signed off |
-| Descriptor | 450 ps outside | +89.2/+169.3 | +89.2/+169.4; reserved bits +100.4, hold at FF +53.9 | open, not yet signed off |
-| Completion; write notify (input) | 450 ps outside | +291.3/+249.0; +61.3 | +293.2/+248.4; +61.0 | open, not yet signed off |
-| AXI4-Lite | 800 ps outside | +224.8, `axil_awvalid` to `axil_wready` | +224.9 | open, not yet signed off |
-| SLVT share | at most 25% of cells | 0.4%, with RVT 90.2% and LVT 9.3% (own) | 0.4%, 537 of 122,962 cells | open, not yet signed off |
-| Standard-cell leakage, SS | 1.1: at least 40% below 1.0; 1.2: at most 1% above 1.1 | 476.2 uW, 74.4% below 1.0 (own) | 477.1 uW, +0.20% (own) | does not apply |
-| Power at TT, workload run | 1.1: no higher than 1.0; 1.2: within 0.5 mW of 1.1 | 175.65 mW, 144.8 of it in the register files | 175.66 mW | does not apply |
-| Clock-pin slew at TT; port-register skew on `clk` | 60 ps; 50 ps | 33.1 ps; 8.5 ps | 33.1 ps; 9.7 ps | open, not yet signed off |
-| Static IR drop, register files at 3 mW | 3% per rail | VDD 1.77%, VSS 1.73% | VDD 1.77% | open, not yet signed off |
-| DRC, LVS, routing | no class beyond a stock block's; clean; no marker | pass on 89 of 442 windows; pass; 0 | same | open, not yet signed off |
-| `bench_page_cycles` at 4 lanes (goal) | at most 800 | 688 | 688 | open, not yet signed off |
-| Die area (goal); cells; utilization | at most 41,921 um2; about 50,000; 52% at the start | 41,920.9 um2; 100,394 in synthesis, 122,803 routed; 62.8% (own) | outline frozen; 122,962 routed | open, not yet signed off |
-| Page-bank read, any lane to any bank | at most 4 cycles | 4 for all 32 pairs, worst setup +280.6, hold at FF +19.9 (own) | same | open, not yet signed off |
-| Count-table lookup | at most 5 cycles | 5, asserted in every bench run | not reported | open, not yet signed off |
-| Coverage; mutants caught | 90%; 85%, and 70% of control mutants | 99.3% and 98.9%; 27 of 30, 17 of 20 | same, on the patched RTL | open, not yet signed off |
-| Scan; four-state reset | 16 chains; no control output unknown | 16 of 16 chains shift; 12 of 12 known (own) | same (own) | open, not yet signed off |
-| Equivalence; hand-off views | final netlist equal to the RTL; views agree | equivalent; 23 of 23 (own) | equivalent to the patched RTL; 23 of 23 (own) | open, not yet signed off |
+| `clk` setup, func, SS, TT, FF | 1,000 ps (`pce_fast` 909 ps), uncertainty 30 ps | +48.7, +120.4, +160.6 | +48.7, +119.8, +161.4 | +5.4, +68.0, +101.4 |
+| Setup, shift, SS and FF | 10 ns | +7,642.0, +7,794.9 | +7,642.0, +7,794.9 | +7,607.1, +7,800.9 |
+| Hold at SS, TT, FF, both modes | uncertainty 10 ps | +24.7, +16.0, +8.4 | +24.7, +16.0, +8.4 | +24.4, +16.1, +8.2 |
+| `ctl_clk` setup, SS | 2,000 ps, uncertainty 60 ps | +1,354.5; crossings +231.0 to `ctl_clk`, +495.0 to `clk` | crossings +238.4, +498.4 | +1,151.8 (1,818 ps); crossings +169.9 to `ctl_clk`, +423.5 to `clk` |
+| Media in, media out | 650 ps outside | +88.8/+133.8, +48.7/+121.9 | +88.8/+133.8, +48.7/+121.8 | +9.7/+78.9, +5.4/+66.1; worst `media_out_ready` to `u_media_tx.out_data_q[43]`, `media_in_data[221]` to `u_media_rx.in_data_q[221]` |
+| Descriptor | 450 ps outside | +89.2/+169.3 | +89.2/+169.4; reserved bits +100.4, hold at FF +53.9 | +22.4/+102.7, `desc_data[2]` to `u_page_ctl.slot_aborted[0]` |
+| Completion; write notify (input) | 450 ps outside | +291.3/+249.0; +61.3 | +293.2/+248.4; +61.0 | +195.3/+147.7; +21.1, `wnotify_addr[22]` to `u_page_ctl.entry_aborted[1]` |
+| AXI4-Lite | 800 ps outside | +224.8, `axil_awvalid` to `axil_wready` | +224.9 | +59.7, `axil_awvalid` to `axil_wready` |
+| SLVT share | at most 25% of cells | 0.4%, with RVT 90.2% and LVT 9.3% (own) | 0.4%, 537 of 122,962 cells | 1.0%, with RVT 88.9% and LVT 10.1% (own) |
+| Standard-cell leakage, SS | 1.1: at least 40% below 1.0; 1.2: at most 1% above 1.1 | 476.2 uW, 74.4% below 1.0 (own) | 477.1 uW, +0.20% (own) | reported: 525.8 uW SS, 52.0 uW TT, +10.2% and +17.3% over 1.2 (own) |
+| Power at TT, workload run | 1.1: no higher than 1.0; 1.2: within 0.5 mW of 1.1 | 175.65 mW, 144.8 of it in the register files | 175.66 mW | reported: 187.53 mW at 1.1 GHz, 153.9 of it in the register files |
+| Clock-pin slew at TT; port-register skew on `clk` | 60 ps; 50 ps | 33.1 ps; 8.5 ps | 33.1 ps; 9.7 ps | 33.6 ps; 18.7 ps (limit 45.5 ps) |
+| Static IR drop, register files at 3 mW | 3% per rail | VDD 1.77%, VSS 1.73% | VDD 1.77% | VDD 1.84%, VSS 1.84% |
+| DRC, LVS, routing | no class beyond a stock block's; clean; no marker | pass on 89 of 442 windows; pass; 0 | same | pass; pass; 0 |
+| `bench_page_cycles` at 4 lanes (goal) | at most 800 | 688 | 688 | 688 |
+| Die area (goal); cells; utilization | at most 41,921 um2; about 50,000; 52% at the start | 41,920.9 um2; 100,394 in synthesis, 122,803 routed; 62.8% (own) | outline frozen; 122,962 routed | 41,920.9 um2, release 1.2's outline (frozen check pass); 100,587 in synthesis, 122,186 routed; 62.6% (own) |
+| Page-bank read, any lane to any bank | at most 4 cycles | 4 for all 32 pairs, worst setup +280.6, hold at FF +19.9 (own) | same | 4 for all 32 pairs, worst setup +171.9 (lane 2, bank 7), hold at FF +20.3 (own) |
+| Count-table lookup | at most 5 cycles | 5, asserted in every bench run | not reported | 5, asserted in every bench run |
+| Coverage; mutants caught | 90%; 85%, and 70% of control mutants | 99.3% and 98.9%; 27 of 30, 17 of 20 | same, on the patched RTL | 99.3% and 98.9%; 27 of 30, 17 of 20, on the patched RTL |
+| Scan; four-state reset | 16 chains; no control output unknown | 16 of 16 chains shift; 12 of 12 known (own) | same (own) | 16 of 16 chains shift; 12 of 12 known (own) |
+| Equivalence; hand-off views | final netlist equal to the RTL; views agree | equivalent; 23 of 23 (own) | equivalent to the patched RTL; 23 of 23 (own) | equivalent to the patched RTL; 23 of 23 (own); pin order pass |
 
-The leakage and power targets compare a release with the layout that it changes, so they do not apply to `pce_fast`.
+The leakage and power targets compare a release with the layout that it changes, so for `pce_fast` they are reported beside release 1.2's figures, not judged.
 
 ## Releases
 
@@ -53,7 +56,7 @@ The leakage and power targets compare a release with the layout that it changes,
 | 1.0 | 435ff99 | `pce`, all LVT but 2.8% SLVT | signoff-6 | [runs/release_1.0.rst](runs/release_1.0.rst) |
 | 1.1 | 754b7ad | `pce`, 1.0 with 112,228 cells swapped for leakage | signoff-7, rebuilt by signoff-9 | [runs/release_1.1.rst](runs/release_1.1.rst) |
 | 1.2 | 1a2485b | `pce_eco`, a functional ECO of 1.1 | signoff-9 | [runs/release_1.2.rst](runs/release_1.2.rst) |
-| 1.3 | in progress | `pce_fast`, the 1.1 GHz speed grade | none yet | none yet |
+| 1.3 | in progress | `pce_fast`, the 1.1 GHz speed grade of 1.2 at 909 ps | signoff-fast-2 for the level; no release run yet | [runs/speed_grade.rst](runs/speed_grade.rst) |
 
 ## Status
 
@@ -62,14 +65,19 @@ Closed:
 - Specification, review and integration notes in `doc/`, reference model, bench, constraints, synthesis, layout to
   GDS, hand-off views, pin order and lane-to-bank table.
 - RTL at full size, frozen at 962a203 and unchanged since ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-- `make signoff`, and CI with coverage and mutants (23 of 23 steps at c8ace14 in 11 min 9 s, from a clean checkout
-  with an empty HOME).
+- `make signoff`, and CI with coverage and mutants, now with the speed grade through placement (30 of 30 steps at
+  3b36dbe in 12 min 32 s, from a clean checkout with an empty HOME).
 - Releases 1.0, 1.1 ([runs/leakage_recovery.rst](runs/leakage_recovery.rst)) and 1.2
   ([runs/eco_desc_reserved.rst](runs/eco_desc_reserved.rst)). `signoff/pending` is empty.
+- The speed grade, level `pce_fast`: SIGNOFF PASS at 909 ps in release 1.2's outline, pins and supply grid
+  (signoff-fast-2), with its own checks and views ([runs/speed_grade.rst](runs/speed_grade.rst)). The flow changes
+  that it brought left the final DEFs of levels `pce` and `pce_eco` byte for byte as they were.
 
 Open:
 
-- Release 1.3 (`pce_fast`) is not yet signed off.
+- Release 1.3: `make signoff` of all three levels from a clean checkout of one commit has not been run, so levels
+  `pce` and `pce_eco` are not signed off again with the current scripts.
+- The speed grade keeps +5.4 ps of setup at SS, on the media output's ready input.
 - The cell count is about twice the estimate, and six mutants survive the bench.
 - Estimates and unchecked items stand in "Known limitations" of [doc/integration.rst](doc/integration.rst).
 
