@@ -47,3 +47,6 @@ fast-2-vt,15_vt_check (pce_fast),-0.1,,,,,122489,62.7,speed_grade.rst
 fast-3,14_final (pce_fast),6.3,0.0,7.8,0,0,122186,62.6,speed_grade.rst
 signoff-fast-1,final (pce_fast),5.4,0.0,8.2,0,0,122186,62.6,speed_grade.rst
 signoff-fast-2,final (pce_fast),5.4,0.0,8.2,0,0,122186,62.6,speed_grade.rst
+signoff-10,final,48.7,0.0,8.4,0,0,122803,62.8,release_1.3.rst
+signoff-10,final (pce_eco),48.7,0.0,8.4,0,0,122962,62.8,release_1.3.rst
+signoff-10,final (pce_fast),5.4,0.0,8.2,0,0,122186,62.6,release_1.3.rst

@@ -300,8 +300,10 @@ budgets at SS with their 259 ps inside. The own checks all passed: four-state re
 SLVT 1.0%, scan shift 16 of 16 chains, equivalence of the final netlist with the patched RTL, views 23 of 23, pin
 order against ``doc/pin_order.rst``, leakage and the swap table.
 
-What stays open: release 1.3 is a commit whose ``make signoff`` signs off all three levels from a clean checkout, and
-that run has not been made. Levels ``pce`` and ``pce_eco`` were rebuilt in the working build with every flow change of
-this level, and their final DEFs stayed byte for byte those of releases 1.1 and 1.2 (md5 3a059e46 and 7df3afbb), but
-their sign-off was not run again. The setup margin of 5.4 ps at SS is thin, and it sits on the media ports, where the
-budgets leave 259 ps inside.
+Release 1.3 (commit d5f3acd) was signed off by signoff-10, ``make signoff`` of all three levels in a clean checkout
+(release_1.3.rst). It laid out the speed grade again to the same final DEF as the layout above
+(md5 692c67d298c8f34f1ec8656314b1f3e1), and gave SIGNOFF PASS with the figures of signoff-fast-2 and the record check
+passing; levels ``pce`` and ``pce_eco`` came out byte for byte as releases 1.1 and 1.2 and passed as well.
+
+What stays open: the setup margin of 5.4 ps at SS is thin, and it sits on the media ports, where the budgets leave
+259 ps inside.

@@ -15,11 +15,10 @@ dictionary N south-east and the media pins south. Cells are coloured by unit, an
 
 ## Targets and results
 
-Releases 1.1 and 1.2 are signed off. The figures of levels `pce` and `pce_eco` come from signoff-9, the release run
-of commit 1a2485b, which rebuilt level `pce` byte for byte with the figures of signoff-7. Level `pce_fast`, the
-1.1 GHz speed grade, is signed off on its own by signoff-fast-2 (`make signoff-fast`, with `--record`) at commit
-3b36dbe, which gave the same figures as signoff-fast-1. Release 1.3, one commit whose `make signoff` passes all
-three levels from a clean checkout, has not been run yet. Slack is in ps at SS unless
+Releases 1.1, 1.2 and 1.3 are signed off. Every figure comes from signoff-10, the release run of commit d5f3acd
+(release 1.3): `make signoff` in a clean checkout built and signed off all three levels in 267 minutes, with the
+final DEFs of levels `pce` and `pce_eco` byte for byte those of releases 1.1 and 1.2, and gave the same figures as
+signoff-9 (levels `pce` and `pce_eco`) and signoff-fast-2 (level `pce_fast`). Slack is in ps at SS unless
 noted, with TNS 0 everywhere. Interface cells give the worst input/output path from `scripts/worst_paths.tcl`, and
 *own* marks the project's other scripts.
 
@@ -56,7 +55,7 @@ The leakage and power targets compare a release with the layout that it changes,
 | 1.0 | 435ff99 | `pce`, all LVT but 2.8% SLVT | signoff-6 | [runs/release_1.0.rst](runs/release_1.0.rst) |
 | 1.1 | 754b7ad | `pce`, 1.0 with 112,228 cells swapped for leakage | signoff-7, rebuilt by signoff-9 | [runs/release_1.1.rst](runs/release_1.1.rst) |
 | 1.2 | 1a2485b | `pce_eco`, a functional ECO of 1.1 | signoff-9 | [runs/release_1.2.rst](runs/release_1.2.rst) |
-| 1.3 | in progress | `pce_fast`, the 1.1 GHz speed grade of 1.2 at 909 ps | signoff-fast-2 for the level; no release run yet | [runs/speed_grade.rst](runs/speed_grade.rst) |
+| 1.3 | d5f3acd | `pce_fast`, the 1.1 GHz speed grade of 1.2 at 909 ps, with levels `pce` and `pce_eco` | signoff-10 | [runs/release_1.3.rst](runs/release_1.3.rst), [runs/speed_grade.rst](runs/speed_grade.rst) |
 
 ## Status
 
@@ -69,14 +68,13 @@ Closed:
   3b36dbe in 12 min 32 s, from a clean checkout with an empty HOME).
 - Releases 1.0, 1.1 ([runs/leakage_recovery.rst](runs/leakage_recovery.rst)) and 1.2
   ([runs/eco_desc_reserved.rst](runs/eco_desc_reserved.rst)). `signoff/pending` is empty.
-- The speed grade, level `pce_fast`: SIGNOFF PASS at 909 ps in release 1.2's outline, pins and supply grid
-  (signoff-fast-2), with its own checks and views ([runs/speed_grade.rst](runs/speed_grade.rst)). The flow changes
-  that it brought left the final DEFs of levels `pce` and `pce_eco` byte for byte as they were.
+- Release 1.3: the speed grade, level `pce_fast`, SIGNOFF PASS at 909 ps in release 1.2's outline, pins and supply
+  grid, with its own checks and views ([runs/speed_grade.rst](runs/speed_grade.rst)), and levels `pce` and `pce_eco`
+  signed off again with the same scripts, their final DEFs unchanged (signoff-10,
+  [runs/release_1.3.rst](runs/release_1.3.rst)). `signoff lock` passes.
 
 Open:
 
-- Release 1.3: `make signoff` of all three levels from a clean checkout of one commit has not been run, so levels
-  `pce` and `pce_eco` are not signed off again with the current scripts.
 - The speed grade keeps +5.4 ps of setup at SS, on the media output's ready input.
 - The cell count is about twice the estimate, and six mutants survive the bench.
 - Estimates and unchecked items stand in "Known limitations" of [doc/integration.rst](doc/integration.rst).
