@@ -74,6 +74,7 @@ CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 # Registers start at 0, as in the sign-off bench. Several of the RTL's assertions are disabled by !reset_n,
 # which is unknown in the first edges of a four-state start, so they would fail before the reset has acted.
 lanes_sim_command = $(SIM) sim -DPCE_LANES=$(1) --x-initial 0 --threads 1 --top pce_tb $(2) +test=lanes_short > $(3) 2>&1
+bench_sim_command = $(SIM) sim -DPCE_LANES=$(1) --x-initial 0 --threads 1 --top pce_tb $(2) +test=$(3) > $(4) 2>&1
 
 # Four states from an unknown start. The bench judges the outputs itself, and the RTL's assertions are left
 # out for the same reason as above.
