@@ -658,91 +658,185 @@ $(KEYS)/22_eco_final.key: flow/22_eco_final.tcl $(ECO_COMMON) $(ECO_LAYOUT)/21_e
 $(ECO_LAYOUT)/final.def: $(KEYS)/22_eco_final.key
 	@echo layout 22_eco_final; $(call eco_stage,22_eco_final)
 
-# GDS and hand-off views of the ECO's final layout, made as those of release 1.1
-ECO_VIEWS := $(ECO)/views
-ECO_VIEW_SDC := $(ECO_VIEWS)/func_without_drivers.sdc
+# Release 1.4, level pce_eco: release 1.2's function with the encode budget, synthesized and laid out afresh at
+# 1.0 GHz in release 1.2's outline, pins and supply grid. Release 1.2's ECO stages above still build its layout,
+# which the drop-in checks of levels pce_eco and pce_fast start from.
+RATE := build/rate
+RATE_RTL_FILES := $(patsubst rtl/%,$(RATE)/rtl/%,$(RTL_FILES))
+RATE_BENCH_FILES := $(patsubst tb/%,$(RATE)/tb/%,$(BENCH_FILES))
+RATE_SETTINGS := flow/settings_pce_eco.tcl
+RATE_NETLIST := $(RATE)/synth/synth.v
+RATE_LAYOUT := $(RATE)/layout
+RATE_COMMON := flow/common.tcl flow/settings.tcl $(RATE_SETTINGS) tools/tools.mk $(FUNC_SDC)
+RATE_ROUTE_COMMON := $(RATE_COMMON) flow/corners.tcl
 
-.PHONY: eco-gds eco-views
-eco-gds: $(ECO_LAYOUT)/final.gds
-eco-views: $(ECO_LAYOUT)/final.gds $(ECO_VIEWS)/pce.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(corner)/pce.lib)
+.PHONY: rate-rtl rate-bench rate-synth rate-place rate-timing-place rate-route rate-final rate-lanes rate-lanes-bad
+rate-rtl: $(RATE)/rtl/patched
+rate-bench: $(RATE)/tb/patched
+rate-synth: $(RATE_NETLIST)
+rate-place: $(RATE_LAYOUT)/9_detail_place.def
+rate-route: $(RATE_LAYOUT)/12_detail_route.def
+rate-final: $(RATE_LAYOUT)/final.def
 
-$(KEYS)/eco_gds.key: $(ECO_LAYOUT)/final.def flow/15_gds.py
-$(ECO_LAYOUT)/final.gds: $(KEYS)/eco_gds.key
-	@echo gds eco; $(KLAYOUT) -zz -r flow/15_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(ECO_LAYOUT)/final.def -rd top=pce \
+# The encode budget's patches, applied over release 1.2's
+$(KEYS)/rate_rtl.key: $(ECO)/rtl/patched eco/rate.patch
+$(RATE)/rtl/patched: $(KEYS)/rate_rtl.key
+	@rm -rf $(RATE)/rtl && mkdir -p $(RATE) && cp -r $(ECO)/rtl $(RATE)/rtl && rm $(RATE)/rtl/patched
+	@patch --fuzz=0 --no-backup-if-mismatch -s -d $(RATE) -p1 < eco/rate.patch
+	@cd $(RATE) && sha256sum rtl/*.sv > rtl/patched.new && mv rtl/patched.new rtl/patched
+
+$(KEYS)/rate_bench.key: $(ECO)/tb/patched eco/rate_bench.patch
+$(RATE)/tb/patched: $(KEYS)/rate_bench.key
+	@rm -rf $(RATE)/tb && mkdir -p $(RATE) && cp -r $(ECO)/tb $(RATE)/tb && rm $(RATE)/tb/patched
+	@patch --fuzz=0 --no-backup-if-mismatch -s -d $(RATE) -p1 < eco/rate_bench.patch
+	@cd $(RATE) && find tb -type f ! -name patched -print0 | sort -z | xargs -0 sha256sum > tb/patched.new && mv tb/patched.new tb/patched
+
+# Short bench runs and the one-bank page stream at every lane count
+RATE_LANE_TESTS := lanes_short one_bank
+
+rate-lanes: $(RATE)/rtl/patched $(RATE)/tb/patched
+	@mkdir -p $(CHECKS)/rate_lanes
+	@failed=0; for lanes in $(LANE_COUNTS); do for test in $(RATE_LANE_TESTS); do \
+	  log=$(CHECKS)/rate_lanes/$${test}_$$lanes.log; \
+	  if $(call bench_sim_command,$$lanes,$(RATE_RTL_FILES) $(MODEL_FILES) $(RATE_BENCH_FILES),$$test,$$log) \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|ERROR' $$log; then \
+	    echo "pass $$test $$lanes lanes: $$(grep -m 1 'pages, .* cycles\|completion intervals' $$log)"; \
+	  else echo "FAIL $$test $$lanes lanes: see $$log"; failed=$$((failed + 1)); fi; done; done; \
+	  echo "$$(($(words $(LANE_COUNTS)) * $(words $(RATE_LANE_TESTS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The one-bank stream on release 1.2's RTL must fail at four lanes, on the completion interval
+rate-lanes-bad: $(ECO)/rtl/patched $(RATE)/tb/patched
+	@mkdir -p $(CHECKS)/rate_lanes_bad
+	@log=$(CHECKS)/rate_lanes_bad/one_bank_4.log; \
+	  if $(call bench_sim_command,4,$(ECO_RTL_FILES) $(MODEL_FILES) $(RATE_BENCH_FILES),one_bank,$$log) \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "one-bank stream passed release 1.2's RTL"; exit 1; fi; \
+	  grep -m 1 'completion intervals above 800 cycles at 4 lanes' $$log
+
+$(KEYS)/rate_synth.key: $(RATE)/rtl/patched $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC)
+$(RATE_NETLIST): $(KEYS)/rate_synth.key
+	@mkdir -p $(RATE)/synth
+	@echo synthesis pce_eco; $(call synth_command,$(RATE)/synth,pce,$(RATE_RTL_FILES),$(FUNC_SDC))
+
+define rate_stage
+$(KEYS)/rate_$(1).key: $(or $(4),flow/$(1).tcl) $(3) $(2)
+$(RATE_LAYOUT)/$(1).def: $(KEYS)/rate_$(1).key
+	@mkdir -p $(RATE_LAYOUT)
+	@echo layout pce_eco $(1); LEVEL_SETTINGS=$(RATE_SETTINGS) \
+	  FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	  $$(call pnr_command,$(RATE_LAYOUT),$(RATE_NETLIST),$(FUNC_SDC),$(or $(4),flow/$(1).tcl))
+endef
+
+$(eval $(call rate_stage,1_floorplan,$(RATE_NETLIST),$(RATE_COMMON)))
+$(eval $(call rate_stage,2_macros,$(RATE_LAYOUT)/1_floorplan.def,$(RATE_COMMON)))
+$(eval $(call rate_stage,3_pins,$(RATE_LAYOUT)/2_macros.def $(PIN_ORDER_DOC),$(RATE_COMMON),flow/3_pins_from_order.tcl))
+$(eval $(call rate_stage,4_grid,$(RATE_LAYOUT)/3_pins.def,$(RATE_COMMON)))
+$(eval $(call rate_stage,5_taps,$(RATE_LAYOUT)/4_grid.def,$(RATE_COMMON)))
+$(eval $(call rate_stage,6_scan_swap,$(RATE_LAYOUT)/5_taps.def,$(RATE_COMMON)))
+$(eval $(call rate_stage,7_global_place,$(RATE_LAYOUT)/6_scan_swap.def,$(RATE_COMMON)))
+$(eval $(call rate_stage,8_scan_stitch,$(RATE_LAYOUT)/7_global_place.def,$(RATE_COMMON)))
+$(eval $(call rate_stage,9_detail_place,$(RATE_LAYOUT)/8_scan_stitch.def,$(RATE_COMMON)))
+$(eval $(call rate_stage,10_clock_tree,$(RATE_LAYOUT)/9_detail_place.def,$(RATE_ROUTE_COMMON)))
+$(eval $(call rate_stage,11_global_route,$(RATE_LAYOUT)/10_clock_tree.def,$(RATE_ROUTE_COMMON)))
+$(eval $(call rate_stage,12_detail_route,$(RATE_LAYOUT)/11_global_route.def,$(RATE_ROUTE_COMMON)))
+$(eval $(call rate_stage,13_eco,$(RATE_LAYOUT)/12_detail_route.def,$(RATE_ROUTE_COMMON)))
+$(eval $(call rate_stage,14_final,$(RATE_LAYOUT)/13_eco.def,$(RATE_ROUTE_COMMON)))
+
+# Timing at placement, both modes, slow corner
+rate-timing-place: $(RATE_LAYOUT)/timing_func.txt $(RATE_LAYOUT)/timing_shift.txt
+
+$(RATE_LAYOUT)/timing_func.txt: $(RATE_LAYOUT)/9_detail_place.def $(FUNC_SDC) flow/report_timing.tcl
+$(RATE_LAYOUT)/timing_shift.txt: $(RATE_LAYOUT)/9_detail_place.def $(SHIFT_SDC) flow/report_timing.tcl
+$(RATE_LAYOUT)/timing_%.txt:
+	@echo timing pce_eco $*; LEVEL_SETTINGS=$(RATE_SETTINGS) TIMING_STAGE=9_detail_place TIMING_MODE=$* \
+	  TIMING_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) \
+	  $(call pnr_command,$(RATE_LAYOUT),$(RATE_NETLIST),$(FUNC_SDC),flow/report_timing.tcl)
+	@cat $@
+
+# Threshold-voltage swap of the filled layout, as for level pce
+rate_vt_stage = LEVEL_SETTINGS=$(RATE_SETTINGS) FAST_LIB_FILES="$(FINAL_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(FINAL_TYPICAL_LIB_FILES)" \
+  $(call pnr_final_command,$(RATE_LAYOUT),$(RATE_NETLIST),$(FUNC_SDC),flow/$(1).tcl)
+rate_vt_check = LEVEL_SETTINGS=$(RATE_SETTINGS) $(layout_views) LIB_FILES="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  RESULTS_DIR=$(RATE_LAYOUT) SDC_FILE=$(FUNC_SDC) VT_CORNER=$(1) VT_SWAPS_IN=$(RATE_LAYOUT)/$(3) VT_SWAPS_OUT=$(RATE_LAYOUT)/$(4) \
+  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/15_vt_check.tcl > $(RATE_LAYOUT)/15_vt_check_$(1).log 2>&1
+
+$(KEYS)/rate_15_vt_swap.key: $(VT_SWAP_SCRIPTS) $(RATE_ROUTE_COMMON) $(RATE_LAYOUT)/14_final.def
+$(RATE_LAYOUT)/final.def: $(KEYS)/rate_15_vt_swap.key
+	@echo layout pce_eco 15_vt_hold; $(call rate_vt_stage,15_vt_hold)
+	@echo layout pce_eco 15_vt_swap; $(call rate_vt_stage,15_vt_swap)
+	@echo layout pce_eco 15_vt_check slow; $(call rate_vt_check,slow,$(FINAL_LAYOUT_LIBS),15_vt_swap_cells.txt,15_vt_checked_slow.txt)
+	@echo layout pce_eco 15_vt_check fast; $(call rate_vt_check,fast,$(FINAL_FAST_LIB_FILES),15_vt_checked_slow.txt,15_vt_checked.txt)
+	@echo layout pce_eco 15_vt_apply; $(call rate_vt_stage,15_vt_apply)
+
+# GDS and hand-off views, made as those of release 1.1, under build/rate/views
+RATE_VIEWS := $(RATE)/views
+RATE_VIEW_SDC := $(RATE_VIEWS)/func_without_drivers.sdc
+
+.PHONY: rate-gds rate-views
+rate-gds: $(RATE_LAYOUT)/final.gds
+rate-views: $(RATE_LAYOUT)/final.gds $(RATE_VIEWS)/pce.lef $(foreach corner,$(VIEW_CORNERS),$(RATE_VIEWS)/$(corner)/pce.lib)
+
+$(KEYS)/rate_gds.key: $(RATE_LAYOUT)/final.def flow/15_gds.py
+$(RATE_LAYOUT)/final.gds: $(KEYS)/rate_gds.key
+	@echo gds pce_eco; $(KLAYOUT) -zz -r flow/15_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(RATE_LAYOUT)/final.def -rd top=pce \
 	  -rd lefs="$(TECH_LEF) $(FINAL_CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty='fakeregfile_.*' -rd out=$@ \
-	  > $(ECO_LAYOUT)/15_gds.log 2>&1
+	  > $(RATE_LAYOUT)/15_gds.log 2>&1
 
-$(KEYS)/eco_views.key: flow/16_views.tcl $(FLOW_COMMON) $(SHIFT_SDC) $(ECO_LAYOUT)/final.def
-$(ECO_VIEWS)/pce.lef $(ECO_VIEWS)/pce.v $(ECO_VIEWS)/pce_func.sdc $(ECO_VIEWS)/pce_shift.sdc &: $(KEYS)/eco_views.key
-	@mkdir -p $(ECO_VIEWS)
-	@echo views eco; FINAL_DATABASE=$(ECO_LAYOUT)/final.odb MODE_SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)" \
-	  $(call pnr_final_command,$(ECO_VIEWS),$(ECO_NETLIST),$(FUNC_SDC),flow/16_views.tcl)
+$(KEYS)/rate_views.key: flow/16_views.tcl $(RATE_COMMON) $(SHIFT_SDC) $(RATE_LAYOUT)/final.def
+$(RATE_VIEWS)/pce.lef $(RATE_VIEWS)/pce.v $(RATE_VIEWS)/pce_func.sdc $(RATE_VIEWS)/pce_shift.sdc &: $(KEYS)/rate_views.key
+	@mkdir -p $(RATE_VIEWS)
+	@echo views pce_eco; LEVEL_SETTINGS=$(RATE_SETTINGS) FINAL_DATABASE=$(RATE_LAYOUT)/final.odb MODE_SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)" \
+	  $(call pnr_final_command,$(RATE_VIEWS),$(RATE_NETLIST),$(FUNC_SDC),flow/16_views.tcl)
 
-$(ECO_VIEW_SDC): $(FUNC_SDC)
+$(RATE_VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(KEYS)/eco_timing_view.key: flow/16_timing_view.tcl $(ROUTE_COMMON) $(ECO_VIEW_SDC) $(ECO_LAYOUT)/final.def
-$(ECO_VIEWS)/%/pce.lib $(ECO_VIEWS)/%/pce.spef: $(KEYS)/eco_timing_view.key
-	@mkdir -p $(ECO_VIEWS)/$*
-	@echo views eco $*; FINAL_DATABASE=$(ECO_LAYOUT)/final.odb VIEW_CORNER=$* \
+$(KEYS)/rate_timing_view.key: flow/16_timing_view.tcl $(RATE_ROUTE_COMMON) $(RATE_VIEW_SDC) $(RATE_LAYOUT)/final.def
+$(RATE_VIEWS)/%/pce.lib $(RATE_VIEWS)/%/pce.spef: $(KEYS)/rate_timing_view.key
+	@mkdir -p $(RATE_VIEWS)/$*
+	@echo views pce_eco $*; LEVEL_SETTINGS=$(RATE_SETTINGS) FINAL_DATABASE=$(RATE_LAYOUT)/final.odb VIEW_CORNER=$* \
 	  FAST_LIB_FILES="$(FINAL_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(FINAL_TYPICAL_LIB_FILES)" \
-	  $(call pnr_final_command,$(ECO_VIEWS)/$*,$(ECO_NETLIST),$(ECO_VIEW_SDC),flow/16_timing_view.tcl)
+	  $(call pnr_final_command,$(RATE_VIEWS)/$*,$(RATE_NETLIST),$(RATE_VIEW_SDC),flow/16_timing_view.tcl)
 
-# Sign-off of the ECO, level pce_eco, and the project's checks of its final layout
+# Sign-off of release 1.4, level pce_eco, and the project's checks of its final layout
 ECO_CONFIG := signoff/pce_eco.toml
 ECO_CHECKS := build/checks/eco
 ECO_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table worst-paths \
-  equivalence check-views pin-order leakage eco-cells
+  equivalence check-views pin-order leakage vt-swaps rate-lanes
 ECO_RESERVED_PORTS := $(foreach bit,29 30 31 40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63,desc_data[$(bit)])
-ECO_STEP_VARIABLES := CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SPEF=$(ECO_LAYOUT)/21_eco_route.spef \
+ECO_STEP_VARIABLES := CHECK_DEF=$(RATE_LAYOUT)/final.def CHECK_SPEF=$(RATE_LAYOUT)/13_eco.spef \
+  LEVEL_SETTINGS=$(RATE_SETTINGS) SCAN_CHAINS=$(RATE_LAYOUT)/scan_chains.txt \
   PATHS_PORT_GROUP="{reserved descriptor inputs} $(ECO_RESERVED_PORTS)" \
-  CHECK_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO)/synth/stages SIGNOFF_RUN=build/signoff/pce_eco \
-  CHECK_VIEWS=$(ECO_VIEWS) VIEW_DEF=$(ECO_LAYOUT)/final.def LEAKAGE_DEF=$(ECO_LAYOUT)/final.def
-ECO_FIGURES = $(ECO_LAYOUT)/final_summary.txt $(ECO_CHECKS)/timing/clocks.txt $(ECO_CHECKS)/timing/lane_bank.csv \
-  $(ECO_CHECKS)/timing/paths.txt $(ECO_CHECKS)/leakage.log $(ECO_CHECKS)/eco-cells.log
+  CHECK_RTL_FILES="$(RATE_RTL_FILES)" SYNTH_STAGES=$(RATE)/synth/stages SIGNOFF_RUN=build/signoff/pce_eco \
+  CHECK_VIEWS=$(RATE_VIEWS) VIEW_DEF=$(RATE_LAYOUT)/final.def LEAKAGE_DEF=$(RATE_LAYOUT)/final.def \
+  VT_SWAPS=$(RATE_LAYOUT)/15_vt_checked.txt
+ECO_FIGURES = $(RATE_LAYOUT)/final_summary.txt $(ECO_CHECKS)/timing/clocks.txt $(ECO_CHECKS)/timing/lane_bank.csv \
+  $(ECO_CHECKS)/timing/paths.txt $(ECO_CHECKS)/leakage.log $(ECO_CHECKS)/vt-swaps.log $(ECO_CHECKS)/rate-lanes.log
 
-signoff-eco: $(ECO)/rtl/patched $(ECO)/tb/patched eco-views
+.PHONY: signoff-eco eco-checks rate-signoff-early rate-placed-%
+signoff-eco: $(RATE)/rtl/patched $(RATE)/tb/patched $(ECO_LAYOUT)/final.def rate-views
 	$(call signoff_level,$(ECO_CONFIG),$(ECO_CHECKS),$(ECO_STEPS),$(ECO_STEP_VARIABLES),$(ECO_FIGURES))
 
-# The project's checks of the ECO layout again, after a sign-off run of the level, whose verdict they read
-.PHONY: eco-checks
-eco-checks: $(ECO)/rtl/patched eco-views
+# The project's checks of release 1.4's final layout again, after a sign-off run of the level, whose verdict they read
+eco-checks: $(RATE)/rtl/patched $(RATE)/tb/patched rate-views
 	$(call own_checks,$(ECO_CONFIG),$(ECO_CHECKS),$(ECO_STEPS),$(ECO_STEP_VARIABLES),$(ECO_FIGURES))
 
-# Cells and nets that the ECO changed, against its start: no start cell moved or resized, no register added, cells
-# removed only from the replaced cones, and the frozen table's exceptions equal to them
-ECO_CELLS = python3 scripts/eco_cells.py $(LAYOUT)/final.def $(1) $(ECO_LAYOUT)/20_eco_removed.txt \
-  $(ECO_LAYOUT)/20_eco_nets.txt $(ECO_CONFIG)
+rate-signoff-early: $(RATE)/rtl/patched $(RATE)/tb/patched $(RATE_LAYOUT)/9_detail_place.def
+	signoff run -j 4 $(ECO_CONFIG) --early $(RATE_LAYOUT)/9_detail_place.def --out build/signoff-eco-early
 
-.PHONY: eco-cells eco-cells-bad
-eco-cells: $(ECO_LAYOUT)/final.def scripts/eco_cells.py
-	@mkdir -p $(CHECKS)
-	@$(call ECO_CELLS,$(ECO_LAYOUT)/final.def) > $(CHECKS)/eco_cells.txt; status=$$?; cat $(CHECKS)/eco_cells.txt; exit $$status
+# The project's checks of release 1.4's placed layout, which CI runs: make rate-placed-CHECK
+RATE_PLACED_VARIABLES := CHECK_DEF=$(RATE_LAYOUT)/9_detail_place.def LEVEL_SETTINGS=$(RATE_SETTINGS) \
+  SCAN_CHAINS=$(RATE_LAYOUT)/scan_chains.txt CHECK_RTL_FILES="$(RATE_RTL_FILES)" SYNTH_STAGES=$(RATE)/synth/stages \
+  CHECKS=build/checks/rate_placed
 
-# A final layout with a start cell moved, another resized and a removed cell put back under a new name must fail on
-# each of these
-eco-cells-bad: $(ECO_LAYOUT)/final.def scripts/eco_cells.py tests/cases/eco_cells_bad.py
-	@mkdir -p $(CHECKS)/eco_cells_bad
-	@python3 tests/cases/eco_cells_bad.py $(ECO_LAYOUT)/final.def $(CHECKS)/eco_cells_bad/final.def
-	@if $(call ECO_CELLS,$(CHECKS)/eco_cells_bad/final.def) > $(CHECKS)/eco_cells_bad/check.txt; then \
-	  echo "ECO cell check passed a faulty layout"; exit 1; fi
-	@for rule in moved resized register_added; do \
-	  grep -q "^FAIL $$rule:" $(CHECKS)/eco_cells_bad/check.txt || { echo "ECO cell check missed $$rule"; exit 1; }; done
-	@grep '^FAIL\|passed, ' $(CHECKS)/eco_cells_bad/check.txt
+rate-placed-%: $(RATE)/rtl/patched $(RATE_LAYOUT)/9_detail_place.def
+	@$(MAKE) --no-print-directory $* $(RATE_PLACED_VARIABLES)
 
-# Picture of the ECO's cells on its final layout, committed with the record
-.PHONY: eco-picture
-eco-picture: $(ECO_LAYOUT)/final.def flow/picture_eco.py
-	@echo picture; $(layout_views) PICTURE_START=$(LAYOUT)/final.def PICTURE_DEF=$(ECO_LAYOUT)/final.def \
-	  PICTURE_PNG=doc/images/pce_eco.png python3 flow/picture_eco.py
-
-# The ECO's final netlist against release 1.1's RTL must fail: the proof sees the change
-.PHONY: eco-equivalence-bad
-eco-equivalence-bad: $(ECO_LAYOUT)/final.def
-	@if $(MAKE) --no-print-directory equivalence CHECK_DEF=$(ECO_LAYOUT)/final.def CHECKS=$(CHECKS)/eco_equivalence_bad \
-	  > $(CHECKS)/eco_equivalence_bad.log 2>&1; then echo "equivalence passed the ECO's netlist against release 1.1's RTL"; exit 1; fi
-	@grep -o 'Verdict: NOT-EQUIVALENT.*' $(CHECKS)/eco_equivalence_bad/equivalence/run.log
+# Pictures of release 1.4's final layout: units and straps, and threshold voltages
+.PHONY: rate-pictures
+rate-pictures: $(RATE_LAYOUT)/final.def flow/picture_floorplan.py flow/picture_vt.py
+	@echo picture pce_eco; $(layout_views) PICTURE_DEF=$< PICTURE_PNG=doc/images/pce_eco_1.4.png python3 flow/picture_floorplan.py
+	@$(layout_views) PICTURE_DEF=$< PICTURE_PNG=doc/images/pce_eco_1.4_vt.png python3 flow/picture_vt.py
 
 # Release 1.3's speed grade, level pce_fast: release 1.2's function laid out afresh at 909 ps in release 1.2's
 # outline, pins and supply grid. The patched RTL is synthesized at the new period, and the layout stages are level

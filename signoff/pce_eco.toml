@@ -1,27 +1,20 @@
 include = "signoff/pce_eco.limits.toml"
-design = "eco/design.json"
+design = "signoff/pce_eco.design.json"
 patience = 3
 
-# Release 1.2: the patched RTL, its synthesis, and the ECO of release 1.1's final layout
+# Release 1.4: release 1.2's function with the encode budget, synthesized and laid out afresh at 1.0 GHz
 [files]
-synth = "build/eco/synth/synth.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/final.gds"
+synth = "build/rate/synth/synth.v"
+def = "build/rate/layout/final.def"
+gds = "build/rate/layout/final.gds"
 
-# The ECO replaces the fan-in cones of the changed registers and leaves the rest of the layout in place.
+# Drop-in check: release 1.4 keeps release 1.2's outline, pins and supply straps, so that it replaces that layout
+# in the chip unchanged. Everything below M8 is laid out afresh.
 [frozen]
-start = "build/flow/layout/final.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+start = "build/eco/layout/final.def"
+keep = ["pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "functional ECO of release 1.2 on release 1.1's routed layout"
-# The gates of the replaced cones that nothing reads any more, which the ECO stage removes and lists in
-# build/eco/layout/20_eco_removed.txt; make eco-cells checks that the two lists agree.
-except = [
-    "_105265_", "_105270_", "_105726_", "_105728_", "_105729_", "_105730_", "_105737_", "_105738_",
-    "_105739_", "_113268_", "_113269_", "_113270_", "_119148_", "_119149_", "_130898_", "_136136_",
-    "_136137_", "_136138_", "_136139_", "_136140_", "_139859_", "_139860_", "_144888_", "hold23483",
-    "rebuffer10988", "rebuffer11209", "rebuffer11210"
-]
+reason = "drop-in check of release 1.4 against release 1.2's layout: outline, pins and M8 to M9 supply grid"
 
 [[mode]]
 name = "func"
