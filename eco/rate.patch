@@ -157,7 +157,16 @@
  
    input  logic [CT_BANKS-1:0] ct_idle,
    output logic ct_clear,
-@@ -159,6 +160,11 @@
+@@ -77,7 +78,7 @@
+   // A page has 1,024 words and six lanes report at most 10 bits each.
+   localparam int UNPROBED_BITS = 11;
+   localparam int LANE_SUM_BITS = 13;
+-  localparam int CAP_BITS = $clog2((BUILD_CAP > ENCODE_CAP) ? BUILD_CAP : ENCODE_CAP);
++  localparam int CAP_BITS = $clog2(BUILD_CAP);
+   localparam int LINE_PULSE_BITS = $clog2(LANES + 1);
+ 
+   // A pass that reads the page image starts WRITE_DRAIN cycles after the last write pulse of the pass before.
+@@ -159,6 +160,12 @@
    logic [2:0] table_state;
    logic [CAP_BITS-1:0] cap_left;
    logic cap_running;
@@ -165,11 +174,12 @@
 +  logic [4:0] lines_most;
 +  logic [4:0] lines_most_q;
 +  logic [8:0] tail_q;
++  logic build_over;
 +  logic over_budget;
    logic [LANES-1:0] lane_finished;
    logic lanes_finished;
    logic [1:0] idle_hold;
-@@ -435,6 +441,23 @@
+@@ -435,6 +442,24 @@
      end
    end
  
@@ -188,12 +198,13 @@
 +    tail_q <= 9'(TAIL_CYCLES) + 9'(LINE_CYCLES) * 9'(lines_most_q);
 +  end
 +
++  assign build_over = table_state == TABLE_BUILD && cap_left == '0;
 +  assign over_budget = table_state == TABLE_ENCODE && budget_left <= tail_q;
 +
    // Count-table passes
    assign lanes_finished = &(lane_finished | enc_pass_done);
    assign build_go = table_state == TABLE_IDLE && slot_state[table_ptr] == SLOT_DECODED;
-@@ -445,6 +468,7 @@
+@@ -445,6 +470,7 @@
        table_state <= TABLE_IDLE;
        table_ptr <= 1'b0;
        cap_left <= '0;
@@ -201,21 +212,22 @@
        cap_running <= 1'b0;
        lane_finished <= '0;
        idle_hold <= '0;
-@@ -462,16 +486,19 @@
+@@ -462,16 +488,19 @@
        lane_finished <= lane_finished | enc_pass_done;
  
        // Cap
 -      // The stop pulse comes exactly BUILD_CAP or ENCODE_CAP cycles after the start pulse, unless every lane
 -      // has finished by then.
 -      pass_stop_q <= cap_running && cap_left == '0 && !lanes_finished;
-+      // The stop pulse comes exactly BUILD_CAP or ENCODE_CAP cycles after the start pulse, or in encode as soon as
-+      // the pass is over its budget, unless every lane has finished by then.
-+      pass_stop_q <= cap_running && (cap_left == '0 || over_budget) && !lanes_finished;
++      // The stop pulse comes exactly BUILD_CAP cycles after the start of build, or in encode as soon as the pass
++      // is over its budget, unless every lane has finished by then.
++      pass_stop_q <= cap_running && (build_over || over_budget) && !lanes_finished;
        if (cap_running) begin
 -        if (cap_left == '0) begin
-+        if (cap_left == '0 || over_budget) begin
++        if (build_over || over_budget) begin
            cap_running <= 1'b0;
-         end else begin
+-        end else begin
++        end else if (table_state == TABLE_BUILD) begin
            cap_left <= cap_left - 1'b1;
          end
        end
@@ -225,21 +237,23 @@
  
        case (table_state)
          TABLE_IDLE: begin
-@@ -510,6 +537,7 @@
+@@ -509,7 +538,7 @@
+         TABLE_MOVE: begin
            if (dict_move_done) begin
              encode_start_q <= 1'b1;
-             cap_left <= CAP_BITS'(ENCODE_CAP - 1);
+-            cap_left <= CAP_BITS'(ENCODE_CAP - 1);
 +            budget_left <= 9'(ENCODE_BUDGET - 1);
              cap_running <= 1'b1;
              lane_finished <= '0;
              table_state <= TABLE_ENCODE;
 --- a/rtl/pce_pkg.sv
 +++ b/rtl/pce_pkg.sv
-@@ -16,6 +16,14 @@
+@@ -15,7 +15,14 @@
+ 
    // Passes
    localparam int BUILD_CAP = 400;
-   localparam int ENCODE_CAP = 200;
-+  // Encode also stops its lookups once the lines still to be read would run the pass past its budget, counting
+-  localparam int ENCODE_CAP = 200;
++  // Encode stops its lookups once the lines still to be read would run the pass past its budget, counting
 +  // LINE_CYCLES for each such line and TAIL_CYCLES for the lines in the buffers and the pipeline. The budget is
 +  // the time to code a lane's lines one after the other and ENCODE_SLACK cycles of waiting for lookups.
 +  localparam int LINE_CYCLES = 12;
@@ -250,7 +264,7 @@
    localparam int WINDOW = 16;
    localparam int PENDING_DEPTH = 4;
    localparam int DICT_QUEUE_DEPTH = 8;
-@@ -24,7 +32,7 @@
+@@ -24,7 +31,7 @@
  
    // Format
    localparam logic [15:0] MAGIC = 16'h5043;

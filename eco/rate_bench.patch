@@ -49,17 +49,22 @@
    localparam logic [1:0] OKAY = 2'd0;
    localparam logic [1:0] SLVERR = 2'd2;
  
-@@ -2384,6 +2384,9 @@
+@@ -2384,6 +2384,14 @@
                                          span / 2));
        end
      end
++
++    // One repeated word waits for no lookup, so every one of its 1,024 copies is coded from the dictionary
++    foreach (repeat_ids[k]) begin
++      require(!cpl_value[repeat_ids[k]][30], $sformatf("%s without encode cap", page_name(repeat_ids[k])));
++    end
 +
 +    // Pages that reach both caps, back to back
 +    one_bank_stream();
      finish_test();
    endtask
  
-@@ -2519,6 +2522,91 @@
+@@ -2519,6 +2527,91 @@
      end
    endtask
  
@@ -151,7 +156,7 @@
    // One process for each test
    function automatic bit test_is(string name);
      string given;
-@@ -2538,12 +2626,13 @@
+@@ -2538,12 +2631,13 @@
    initial if (test_is("stall")) test_stall();
    initial if (test_is("lanes_short")) test_lanes_short();
    initial if (test_is("dictionary")) test_dictionary();
