@@ -26,14 +26,17 @@ specification was written. Test names are bench runs (``+test=...``) or make tar
      - A page of 1,024 copies of ``0x3F800000`` puts every probe on one count-table bank, 1,024 cycles of build and as
        many of encode against 800.
      - high
-     - Equal words in a lane's window merge into one probe with a multiplicity. Fixed cycle caps for build and encode.
-     - ``workload`` page mix (repeated word and pointer pages), ``directed``
+     - Equal words in a lane's window merge into one probe with a multiplicity. Cycle caps for build and encode, and
+       an encode budget that stops lookups early when a lane's remaining lines would run encode past 300 cycles.
+     - ``workload`` page mix (repeated word and pointer pages), ``directed``, whose pages of 64 words of one bank
+       must complete at most 800 cycles apart, and ``make rate-lanes`` (the same stream at 3 to 6 lanes)
    * - R3
      - 64 repeated words among 896 distinct ones need 776 to 888 cycles of build and encode on the busiest bank.
      - high
      - A 512-bit dictionary mask, so encode looks up only words whose bucket holds a dictionary word. Caps derived from the
        busiest lane-bank pair.
-     - ``workload`` (``FIGURE page_cycles`` and the unprobed counts), ``directed``
+     - ``workload`` (``FIGURE page_cycles`` and the unprobed counts), ``directed`` (the one-bank stream reaches both
+       caps)
    * - R4
      - Two dictionary words share a home row; the second one's encode lookup needs a chain step and misses the fixed
        5-cycle latency.

@@ -262,29 +262,39 @@ Release Commit  Layout                                                          
 Release 1.3's run rebuilt levels ``pce`` and ``pce_eco`` with final DEFs byte for byte those of releases 1.1 and 1.2,
 so their views are unchanged; release 1.0's layout is built only from its own commit.
 
-Release 1.2
+Release 1.4
 -----------
 
-Release 1.2 changes the block's behaviour in two places, with no new port, pin or register:
+Release 1.4 (level ``pce_eco``) keeps release 1.2's function, ports, pins and registers, and changes the block's
+behaviour in three places:
 
-- A descriptor with any of bits 31 to 29 or 63 to 40 set is accepted as any other, and its page is refused as
-  malformed: it is received to its last beat, sends no output page, and completes with status 2 (1 if also aborted),
-  counted in ``PAGES_MALFORMED``. Releases 1.0 and 1.1 ignored these bits. A controller that writes a later
-  descriptor format therefore sees such pages refused rather than rebuilt with fields misread. A descriptor with
-  these bits at 0 is handled exactly as in release 1.1.
-- ``ID`` reads ``0x50434502`` (``0x50434501`` in releases 1.0 and 1.1), so software can tell the releases apart.
+- The encode pass is bounded by a budget of 300 cycles at four lanes, so that every page leaves the count table
+  within about 790 cycles and the block sustains a page every 800 cycles for any stream of pages. The encode cap,
+  after which dictionary candidates are coded raw, now comes as soon as a lane's remaining lines need the rest of
+  the budget, and by 260 cycles at the latest, where releases 1.0 to 1.3 had a fixed cap at 200 cycles.
+  ``doc/spec.rst`` ("Passes and caps") gives the figures, also for other lane counts.
+- After the encode cap no candidate shares the lookup of an equal word, so ``ENCODE_UNPROBED`` and the
+  completion's ``encode_capped`` count every candidate coded raw from then on. Which words a capped page codes from
+  the dictionary can therefore differ from release 1.2, and the output stays lossless.
+- ``ID`` reads ``0x50434503``, so software can tell the releases apart.
 
-The layout of release 1.2 is release 1.1's with an ECO (``runs/eco_desc_reserved.rst``): the outline, pins, pin
-order, clock tree, supply straps and every start cell's place are unchanged, and the port budgets are met as before.
-Its views are those below, built under ``build/eco/`` (``make eco-views``): ``build/eco/layout/final.gds`` and
-``build/eco/views/`` in place of ``build/flow/layout/final.gds`` and ``build/flow/views/``. Level ``pce`` still builds
-release 1.1.
+Release 1.2 differed from release 1.1 in the reserved descriptor bits, which refuse a page as malformed
+(``doc/interface.rst``, "Malformed input"), and in ``ID`` (``0x50434502``). Release 1.4 keeps both.
+
+Release 1.4 is laid out afresh at 1.0 GHz (``runs/encode_budget.rst``). It drops into release 1.2's place in the
+chip: the outline, every pin's shape, layer and position, the pin order and the M8 to M9 supply straps are release
+1.2's, which sign-off checks against release 1.2's final layout (the ``[frozen]`` table of ``signoff/pce_eco.toml``).
+Its views are those below, built under ``build/rate/`` (``make rate-views``): ``build/rate/layout/final.gds`` and
+``build/rate/views/`` in place of ``build/flow/layout/final.gds`` and ``build/flow/views/``. Level ``pce`` still builds
+release 1.1, and release 1.2's ECO stages still build release 1.2's layout, from which the drop-in checks of levels
+``pce_eco`` and ``pce_fast`` start.
 
 Speed grade at 1.1 GHz
 ----------------------
 
 For a part that clocks its core at 1.1 GHz, the block comes as a speed grade of release 1.2 (level ``pce_fast``,
-release 1.3): the same function, RTL and interface, laid out afresh for a 909 ps ``clk`` and a 1,818 ps ``ctl_clk``
+release 1.3): release 1.2's function, RTL and interface, without the encode budget of release 1.4, laid out afresh
+for a 909 ps ``clk`` and a 1,818 ps ``ctl_clk``
 (``doc/spec.rst``, ``runs/speed_grade.rst``). It drops into release 1.2's place in the chip. The outline, every pin's
 shape, layer and position, the pin order and the M8 to M9 supply straps are release 1.2's, so the abstract, the bump
 plan and the chip's wiring to the block stay as they are. Sign-off checks this against release 1.2's final layout

@@ -119,7 +119,8 @@ Descriptor
 being received on the media input port, and one of the two page slots is free. A page holds its slot from
 the cycle its descriptor is accepted until its completion is queued, which is after the sink has taken its
 last output beat, or, for a page that sends none, once its passes and its turn at the packer are over. So at most
-two pages are in flight, and a third descriptor waits.
+two pages are in flight, and a third descriptor waits. ``desc_ready`` is low in the cycle after the edge that takes a
+page's last beat.
 
 After a descriptor has been accepted, the block takes that page's beats on the media input port, and only
 those, up to and including the beat with ``media_in_last``. It takes at most one beat every second cycle, which is
@@ -204,9 +205,9 @@ An aborted page:
 - gets exactly one completion with status 1, whose ``beats`` field tells the controller how many beats it
   sent, so that it can discard them.
 
-A page refused as malformed sends no output page, so its completion is offered a few edges before the first beat
-of its output page would have been. A notify after that offer is not matched, as for any page, and the completion
-keeps status 2.
+A page refused as malformed sends no output page, so its completion is offered 11 edges before the first beat of
+the same page sent without a reserved bit. A notify after that offer is not matched, as for any page, and the
+completion keeps status 2.
 
 Malformed input
 ---------------
@@ -256,8 +257,9 @@ write to it, or to a read-only register, changes nothing and answers SLVERR. Oth
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x50434502``
-     - ``[31:8]`` ``PCE`` in ASCII, ``[7:0]`` version: 2 from release 1.2, 1 in releases 1.0 and 1.1
+     - ``0x50434503``
+     - ``[31:8]`` ``PCE`` in ASCII, ``[7:0]`` version: 3 from release 1.4, 2 in releases 1.2 and 1.3, 1 in releases
+       1.0 and 1.1
    * - ``0x004``
      - ``CONFIG``
      - RW
@@ -297,7 +299,7 @@ write to it, or to a read-only register, changes nothing and answers SLVERR. Oth
      - ``ENCODE_UNPROBED``
      - RO
      - 0
-     - ``[23:0]`` words coded without a lookup at the encode cap, summed over pages, saturating
+     - ``[23:0]`` dictionary candidates coded raw without a lookup at the encode cap, summed over pages, saturating
    * - ``0x024``
      - ``STATUS``
      - RO
@@ -340,8 +342,8 @@ the first cycle after the reset ends is accepted at that edge.
      - 4 ``clk`` edges sampled low
      - every page in flight and every waiting completion, with no completion for them; an input page
        partly received and an output page partly sent are cut off where they stand; the core counters
-     - AXI4-Lite accesses go on. Reads of core counters return 0 while the core is in reset and after it.
-       ``CONFIG`` and ``HEADROOM`` keep their values.
+     - AXI4-Lite accesses go on. Reads of core counters return 0 while the core is in reset and after it, except
+       ``STATUS``, which reads 1 while the core is in reset. ``CONFIG`` and ``HEADROOM`` keep their values.
    * - ``ctl_rst_n`` alone
      - 2 ``ctl_clk`` edges sampled low
      - the AXI4-Lite slave, with any access in progress (no response is given for it), ``CONFIG`` and
@@ -382,6 +384,9 @@ Ordering where requests meet
    * - A notify whose address matches two pages in flight
      - both are aborted
    * - An AXI4-Lite read of a counter in the cycle in which the core updates it
+     - returns the old value
+   * - An AXI4-Lite read of ``CONFIG`` or ``HEADROOM`` accepted at the ``ctl_clk`` edge at which a write to it is
+       accepted
      - returns the old value
    * - An AXI4-Lite write to ``HEADROOM`` in the cycle in which a descriptor is accepted
      - the page takes the old value

@@ -104,7 +104,8 @@ the lowest bits:
 
 So ``n = ceil((32 + S) / 32)``, where ``S`` is the sum of the payload widths, and bits above ``32 + S`` are 0. A
 decoder takes word 15's payload from the lowest bits of ``P`` first and works up to word 0, so that every field
-sits at a fixed position once the ones below it have been shifted out.
+sits at a fixed position once the ones below it have been shifted out. On input, bits above ``32 + S``, unused
+dictionary granules and the fill granules of the last beat are ignored.
 
 For example, a line whose words are all 0 but word 3 (``0x00000041``) and word 9 (``0x12345678``) has
 ``T = 0x000C0040``, ``P = (0x41 << 32) | 0x12345678``, ``S = 40`` and ``n = 3``: granules ``0x000C0040``,
@@ -121,8 +122,9 @@ A line whose encoding would need 16 or more granules is sent raw, with code 15. 
 The new dictionary holds at most 64 words. Each of them is neither zero nor narrow, occurs at least twice in the
 page, and has a hash bucket (below) that no other dictionary word has. Which words are chosen, and in which order,
 depends on the lane schedule and the caps, and a verifier takes it from the output page. The count is fixed in one
-case: when no two of the page's repeated wide words share a bucket, there are at most 64 of them, at most 8 of them
-or all of them lie in one count-table bank, and the build is not capped, every one of them joins the dictionary.
+case: when no two distinct wide words of the page share a bucket, at most 64 of them repeat, at most 8 of the
+repeated ones or all of them lie in one count-table bank, and the build is not capped, every repeated wide word
+joins the dictionary. Otherwise a repeated word can be dropped at the chain limit or with the pending buffer full.
 A page without a repeated wide word gets an empty dictionary.
 
 The output length is ``B = 2 + ceil(D / 8) + ceil(G / 8)`` beats, where ``G`` is the sum of the 64 lines' granule
@@ -226,28 +228,53 @@ page at a time in build, move and encode, and sets the rate.
    * - receive and decode
      - about 260 cycles (1 word a cycle in each lane), overlapped with the previous page's count-table passes
    * - build
-     - until every lane has resolved its words, at most 400 cycles (the build cap)
+     - until every lane has resolved its words; probes stop at 400 cycles (the build cap), and those in flight end
+       by about 416
    * - drain and clear
-     - pending buffers, dictionary queue and probe pipeline, about 16 cycles
+     - pending buffers, dictionary queue and probe pipeline, about 6 cycles
    * - dictionary move
-     - one word a cycle, at most 64 cycles and 8 of pipeline
+     - one word a cycle and 4 of pipeline, at most 68 cycles
    * - encode
-     - until every lane has coded its lines; lookups are issued only in the first 200 cycles (the encode cap)
+     - until every lane has coded its lines, at most about 300 cycles (the encode budget); lookups stop at the encode
+       cap, at 260 cycles at the latest
+   * - write drain
+     - 2 cycles
    * - pack
-     - up to 140 beats, overlapped with the next page's build
+     - from the first beat to the last, 320 cycles for a 10-beat page and 378 for a 137-beat one with
+       ``media_out_ready`` held high, overlapped with the next page's build
 
-The caps come from the busiest lane-bank pair. A lane owns a given count-table bank once every 4 cycles, so in
+The build cap comes from the busiest lane-bank pair. A lane owns a given count-table bank once every 4 cycles, so in
 400 cycles each of the 16 lane-bank pairs has 100 probe slots. A page of 1,024 distinct words gives each pair
 64 words on average and about 86 at three standard deviations, and with about one word in four needing a second
 probe at the chain limit of 2, the busiest pair needs about 108 slots. The cap of 400 cuts only that tail, which costs
-compression and never correctness. Encode looks up only words whose bucket is set in the dictionary mask, which is
-at most 64 of 512 buckets, so a page of distinct words issues about 1,024 x 64 / 512 = 128 lookups, 8 for each pair,
-and equal words in a lane's window share one lookup. 200 cycles give each pair 50 slots. With the build cap, 16
-cycles of drain and clear, 72 of move and 200 of encode, the count table is busy for at most 688 cycles a page, and
-encode's last lines and the pipeline take about 40 more, which leaves about 70 cycles of the 800 as margin.
+compression and never correctness.
+
+A lane codes a line in about 12 cycles when it waits for no lookup, so its 16 lines take about 195 cycles. Encode
+looks up only words whose bucket is set in the dictionary mask, which is at most 64 of 512 buckets, so a page of
+distinct words issues about 1,024 x 64 / 512 = 128 lookups, 8 for each pair, and equal words in a lane's window
+share one lookup. The encode cap is reached as soon as the lines that the busiest lane has still to read would run
+the pass past its budget. This estimate counts 12 cycles for each such line and 40 for the lines in the buffers and
+the pipeline, and the budget is 108 + 12 x 16 = 300 cycles: the time to code a lane's lines one after another and
+108 cycles of waiting for lookups. So the cap comes 260 cycles into the pass at the latest, which gives each pair 65
+slots, and a page whose lookups delay no line never reaches it. From the cap on, no word enters a lane's window, so
+every line still to come is coded in about 12 cycles.
+
+With the build cap and the probes in flight, 6 cycles of drain and clear, 68 of move, 300 of encode and 2 of write
+drain, the count table is busy for at most about 790 cycles a page. The previous page's pack can slow encode only
+while it still runs, which is when build and move were short, and it has ended about 400 cycles after that page's
+passes. A stream of pages whose every probe and lookup goes to count-table bank 0, with 64 dictionary words, reaches
+both caps and completes a page every 753 to 770 cycles (bench test ``one_bank``).
+
+A page with at most 16 wide words never reaches the build cap. It can reach the encode cap when its lookups hold
+back one lane's lines, for example eight wide words of one bank in the lane's first line and again in its last.
 
 Words unresolved at the build cap are counted in ``BUILD_UNPROBED``. Dictionary candidates whose lookup had not
 been issued at the encode cap are coded raw and counted in ``ENCODE_UNPROBED``.
+
+The rate of one page every 800 cycles is rated at four lanes. At other lane counts a lane codes
+``ceil(64 / LANES)`` lines and the encode budget is 108 cycles plus 12 for each of them, so the count table is busy
+for at most about 860 cycles a page at three lanes, 750 at five and 725 at six. The one-bank stream completes a page
+every 828 cycles at three lanes, 725 to 730 at five and 703 to 708 at six (``make rate-lanes``).
 
 Page image and lane schedules
 -----------------------------
