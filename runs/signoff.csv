@@ -12,19 +12,19 @@ pce,setup_slack_ns,0.048721
 pce,synth_cells,100394
 pce,timed_endpoints,130524
 pce,wire_length_um,1.06787e+06
-pce_eco,bench_page_cycles,688
-pce_eco,cell_area_um2,21030.9
+pce_eco,bench_page_cycles,677
+pce_eco,cell_area_um2,21174.9
 pce_eco,core_area_um2,41023.3
 pce_eco,die_area_um2,41920.9
 pce_eco,excepted_endpoints,0
 pce_eco,exceptions,4
-pce_eco,hold_slack_ns,0.008444
+pce_eco,hold_slack_ns,0.008632
 pce_eco,period_ns,1
-pce_eco,power_mw,175.657
-pce_eco,setup_slack_ns,0.04874
-pce_eco,synth_cells,100472
-pce_eco,timed_endpoints,130524
-pce_eco,wire_length_um,1.07036e+06
+pce_eco,power_mw,175.717
+pce_eco,setup_slack_ns,0.064738
+pce_eco,synth_cells,100696
+pce_eco,timed_endpoints,131124
+pce_eco,wire_length_um,1.06261e+06
 pce_fast,bench_page_cycles,688
 pce_fast,cell_area_um2,20945.1
 pce_fast,core_area_um2,41023.3
