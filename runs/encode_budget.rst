@@ -58,10 +58,14 @@ Intervals between the first offers of successive completions of the one-bank str
 Lanes   Release 1.2's RTL      First change alone               Release 1.4            Bound
 ======= ====================== ================================ ====================== =====
 3       1,272                  912                              828                    860
-4       1,073 to 1,126         844 to 848                       753 to 770             800
+4       1,073 to 1,102         844 to 848                       753 to 770             800
 5       1,025 to 1,030         815 to 820                       725 to 730             750
 6       969 to 978             803 to 804                       703 to 708             730
 ======= ====================== ================================ ====================== =====
+
+In the directed run, where the stream follows other pages, release 1.2's RTL gives 1,073 to 1,126 cycles and
+release 1.4 760 to 770. The frozen RTL of releases 1.0 and 1.1 gives the same 1,073 to 1,102 as release 1.2's in the
+standalone test.
 
 At four lanes each page of the stream now spends 408 to 415 cycles in build, 74 in drain, clear and move, and 277
 in encode (the budget raises the cap after 104 cycles with 13 lines left in the busiest lane, and the lanes finish
@@ -78,3 +82,25 @@ A page with at most 16 wide words can reach the encode cap. Eight wide words of 
 in its line 60 (lookups of one lane only) set ``encode_capped`` on release 1.2's RTL and on release 1.4's alike,
 because the lookups of the first line hold back the lane's last line, which then waits for its own lookups past the
 cap. The specification says so and promises only that such a page never reaches the build cap.
+
+Layout
+------
+
+Level ``pce_eco`` is laid out by the stages of level ``pce`` with the settings of ``flow/settings_pce_eco.tcl``: the
+core rows and sites of release 1.2's outline and the pins from ``doc/pin_order.rst``. Its first layout (rate-1) was
+made from the RTL with the fixed cap at 200 and was left before the swap when the cap changed. The second (rate-2)
+is release 1.4's:
+
+=================== ============ =========== ============================================================
+Stage               Setup at SS  Hold at FF  Note
+=================== ============ =========== ============================================================
+9_detail_place      +13.6        +1.7        the router's timer, before clock-tree synthesis
+11_global_route     +51.5        -0.9        overflow 1 track on 1 gcell edge
+12_detail_route     +62.1        -3.3        0 markers
+13_eco, 14_final    +62.0        +10.2       hold repaired
+final (sign-off)    +64.7        +8.6        signoff-eco-2, threshold voltages swapped
+=================== ============ =========== ============================================================
+
+The swap check at SS undid 1,635 swaps in its first round, 26 in the second and two to nine in each of the next 16,
+and found none to undo in round 19, one round before its limit of 20. The check at FF undid none. A layout whose
+check needs more rounds fails that stage, so the limit leaves little room on this layout.

@@ -50,3 +50,7 @@ signoff-fast-2,final (pce_fast),5.4,0.0,8.2,0,0,122186,62.6,speed_grade.rst
 signoff-10,final,48.7,0.0,8.4,0,0,122803,62.8,release_1.3.rst
 signoff-10,final (pce_eco),48.7,0.0,8.4,0,0,122962,62.8,release_1.3.rst
 signoff-10,final (pce_fast),5.4,0.0,8.2,0,0,122186,62.6,release_1.3.rst
+rate-1,14_final (pce_eco 1.4),36.8,0.0,10.2,,0,123063,63.1,encode_budget.rst
+rate-2,14_final (pce_eco 1.4),62.0,0.0,10.2,1,0,123585,63.2,encode_budget.rst
+signoff-eco-2,final (pce_eco 1.4),64.7,0.0,8.6,,0,123585,63.2,release_1.4.rst
+signoff-11,final (pce_eco 1.4),64.7,0.0,8.6,,0,123585,63.2,release_1.4.rst
