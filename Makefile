@@ -378,8 +378,9 @@ FINAL_STEP_VARIABLES := CHECK_DEF=$(LAYOUT)/final.def CHECK_SPEF=$(LAYOUT)/13_ec
 FINAL_FIGURES = $(LAYOUT)/final_summary.txt $(FINAL_CHECKS)/timing/clocks.txt $(FINAL_CHECKS)/timing/lane_bank.csv \
   $(FINAL_CHECKS)/timing/paths.txt $(FINAL_CHECKS)/leakage.log $(FINAL_CHECKS)/leakage-start.log $(FINAL_CHECKS)/vt-swaps.log
 SIGNOFF_THREADS := 4
-# --record renews the record of the level's figures under runs/
+# --record renews the record of the level's figures under runs/, for the speed grade alone with FAST_SIGNOFF_FLAGS
 SIGNOFF_FLAGS :=
+FAST_SIGNOFF_FLAGS :=
 
 # One level: configuration, checks folder, steps, the variables that point the steps at its layout, figure files.
 # The text is expanded once, by call, so the shell's variables take a single escape.
@@ -404,6 +405,8 @@ define own_checks
 	  if [ -n "$$failed" ]; then echo "make signoff $(notdir $(basename $(1))) failed:$$failed"; exit 1; fi
 endef
 
+# The levels' layouts and views are built first, side by side under make -j (prerequisites at the end of this
+# file), and then signed off one at a time
 .PHONY: signoff-pce signoff-eco
 signoff:
 	@status=0; \
@@ -838,9 +841,9 @@ rate-pictures: $(RATE_LAYOUT)/final.def flow/picture_floorplan.py flow/picture_v
 	@echo picture pce_eco; $(layout_views) PICTURE_DEF=$< PICTURE_PNG=doc/images/pce_eco_1.4.png python3 flow/picture_floorplan.py
 	@$(layout_views) PICTURE_DEF=$< PICTURE_PNG=doc/images/pce_eco_1.4_vt.png python3 flow/picture_vt.py
 
-# Release 1.3's speed grade, level pce_fast: release 1.2's function laid out afresh at 909 ps in release 1.2's
-# outline, pins and supply grid. The patched RTL is synthesized at the new period, and the layout stages are level
-# pce's, with the level's constraints and the settings that it changes.
+# The speed grade, level pce_fast: release 1.4's RTL laid out afresh at 909 ps in release 1.2's outline, pins and
+# supply grid. The RTL is synthesized at the new period, and the layout stages are level pce's, with the level's
+# constraints and the settings that it changes.
 FAST := build/fast
 FAST_SDC := constraints/pce_fast/func.sdc
 FAST_SETTINGS := flow/settings_pce_fast.tcl
@@ -858,10 +861,10 @@ fast-global-route: $(FAST_LAYOUT)/11_global_route.def
 fast-route: $(FAST_LAYOUT)/12_detail_route.def
 fast-final: $(FAST_LAYOUT)/final.def
 
-$(KEYS)/fast_synth.key: $(ECO)/rtl/patched $(SYNTH_SCRIPT) tools/tools.mk $(FAST_SDC)
+$(KEYS)/fast_synth.key: $(RATE)/rtl/patched $(SYNTH_SCRIPT) tools/tools.mk $(FAST_SDC)
 $(FAST_NETLIST): $(KEYS)/fast_synth.key
 	@mkdir -p $(FAST)/synth
-	@echo synthesis pce_fast; $(call synth_command,$(FAST)/synth,pce,$(ECO_RTL_FILES),$(FAST_SDC))
+	@echo synthesis pce_fast; $(call synth_command,$(FAST)/synth,pce,$(RATE_RTL_FILES),$(FAST_SDC))
 
 # Stage, its input, the common files, and its script where the level has one of its own
 define fast_stage
@@ -950,33 +953,43 @@ $(FAST_VIEWS)/%/pce.lib $(FAST_VIEWS)/%/pce.spef: $(KEYS)/fast_timing_view.key
 FAST_CONFIG := signoff/pce_fast.toml
 FAST_CHECKS := build/checks/fast
 FAST_STEPS := check-reset-x check-floorplan check-slvt check-scan-shift clock-report lane-bank-table worst-paths \
-  equivalence check-views pin-order leakage vt-swaps
+  equivalence check-views pin-order leakage vt-swaps rate-lanes
 FAST_STEP_VARIABLES := CHECK_DEF=$(FAST_LAYOUT)/final.def CHECK_SPEF=$(FAST_LAYOUT)/13_eco.spef CHECK_SDC=$(FAST_SDC) \
   LEVEL_SETTINGS=$(FAST_SETTINGS) SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt \
-  CHECK_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(FAST)/synth/stages SIGNOFF_RUN=build/signoff/pce_fast \
+  CHECK_RTL_FILES="$(RATE_RTL_FILES)" SYNTH_STAGES=$(FAST)/synth/stages SIGNOFF_RUN=build/signoff/pce_fast \
   CHECK_VIEWS=$(FAST_VIEWS) VIEW_DEF=$(FAST_LAYOUT)/final.def LEAKAGE_DEF=$(FAST_LAYOUT)/final.def \
   LEAKAGE_SDC=$(FAST_SDC) VT_SWAPS=$(FAST_LAYOUT)/15_vt_checked.txt
 FAST_FIGURES = $(FAST_LAYOUT)/final_summary.txt $(FAST_CHECKS)/timing/clocks.txt $(FAST_CHECKS)/timing/lane_bank.csv \
-  $(FAST_CHECKS)/timing/paths.txt $(FAST_CHECKS)/leakage.log $(FAST_CHECKS)/vt-swaps.log
+  $(FAST_CHECKS)/timing/paths.txt $(FAST_CHECKS)/leakage.log $(FAST_CHECKS)/vt-swaps.log $(FAST_CHECKS)/rate-lanes.log
 
-.PHONY: signoff-fast fast-checks fast-signoff-early
-signoff-fast: $(ECO)/rtl/patched $(ECO)/tb/patched fast-views
+.PHONY: signoff-fast fast-checks fast-signoff-early fast-bench-bad
+signoff-fast: SIGNOFF_FLAGS += $(FAST_SIGNOFF_FLAGS)
+signoff-fast: $(RATE)/rtl/patched $(RATE)/tb/patched $(ECO_LAYOUT)/final.def fast-views
 	$(call signoff_level,$(FAST_CONFIG),$(FAST_CHECKS),$(FAST_STEPS),$(FAST_STEP_VARIABLES),$(FAST_FIGURES))
 
+# The sign-off bench's directed run on release 1.3's RTL, from which the speed grade was built before, must fail on
+# the one-bank stream's completion interval at four lanes
+fast-bench-bad: $(ECO)/rtl/patched $(RATE)/tb/patched
+	@mkdir -p $(CHECKS)/fast_bench_bad
+	@log=$(CHECKS)/fast_bench_bad/directed_4.log; \
+	  if $(call bench_sim_command,4,$(ECO_RTL_FILES) $(MODEL_FILES) $(RATE_BENCH_FILES),directed,$$log) \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "directed passed release 1.3's RTL"; exit 1; fi; \
+	  grep -m 1 'completion intervals at 4 lanes' $$log && grep -m 1 'completion intervals above 800 cycles at 4 lanes' $$log
+
 # The project's checks of the speed grade's final layout again, after a sign-off run of the level
-fast-checks: $(ECO)/rtl/patched fast-views
+fast-checks: $(RATE)/rtl/patched $(RATE)/tb/patched fast-views
 	$(call own_checks,$(FAST_CONFIG),$(FAST_CHECKS),$(FAST_STEPS),$(FAST_STEP_VARIABLES),$(FAST_FIGURES))
 
-fast-signoff-early: $(ECO)/rtl/patched $(ECO)/tb/patched $(FAST_LAYOUT)/9_detail_place.def
+fast-signoff-early: $(RATE)/rtl/patched $(RATE)/tb/patched $(FAST_LAYOUT)/9_detail_place.def
 	signoff run -j 4 $(FAST_CONFIG) --early $(FAST_LAYOUT)/9_detail_place.def --out build/signoff-fast-early
 
 # The project's checks of the speed grade's placed layout, which CI runs: make fast-placed-CHECK, for the checks
 # check-floorplan, check-slvt, check-scan-shift, pin-order and equivalence
 FAST_PLACED_VARIABLES := CHECK_DEF=$(FAST_LAYOUT)/9_detail_place.def LEVEL_SETTINGS=$(FAST_SETTINGS) \
-  SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt CHECK_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(FAST)/synth/stages \
+  SCAN_CHAINS=$(FAST_LAYOUT)/scan_chains.txt CHECK_RTL_FILES="$(RATE_RTL_FILES)" SYNTH_STAGES=$(FAST)/synth/stages \
   CHECKS=build/checks/fast_placed
 
-fast-placed-%: $(ECO)/rtl/patched $(FAST_LAYOUT)/9_detail_place.def
+fast-placed-%: $(RATE)/rtl/patched $(FAST_LAYOUT)/9_detail_place.def
 	@$(MAKE) --no-print-directory $* $(FAST_PLACED_VARIABLES)
 
 # Pictures of the speed grade's final layout, committed with its record: units and straps, and threshold voltages
@@ -984,3 +997,6 @@ fast-placed-%: $(ECO)/rtl/patched $(FAST_LAYOUT)/9_detail_place.def
 fast-pictures: $(FAST_LAYOUT)/final.def flow/picture_floorplan.py flow/picture_vt.py
 	@echo picture pce_fast; $(layout_views) PICTURE_DEF=$< PICTURE_PNG=doc/images/pce_fast.png python3 flow/picture_floorplan.py
 	@$(layout_views) PICTURE_DEF=$< PICTURE_PNG=doc/images/pce_fast_vt.png python3 flow/picture_vt.py
+
+# Everything that make signoff signs off, built before the first sign-off starts
+signoff: $(LAYOUT)/final.gds views $(ECO_LAYOUT)/final.def $(RATE)/tb/patched rate-views fast-views

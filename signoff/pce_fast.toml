@@ -2,7 +2,7 @@ include = "signoff/pce_fast.limits.toml"
 design = "signoff/pce_fast.design.json"
 patience = 3
 
-# Release 1.3's speed grade: the patched RTL of release 1.2, synthesized and laid out afresh at 909 ps
+# The speed grade: release 1.4's RTL, synthesized and laid out afresh at 909 ps
 [files]
 synth = "build/fast/synth/synth.v"
 def = "build/fast/layout/final.def"
