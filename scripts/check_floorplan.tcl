@@ -352,7 +352,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
             continue
         }
+        # The last register's output can also drive a functional port
         set end [lindex $ports 0 1]
+        if {"scan_out\[$chain\]" in [lmap port $ports {lindex $port 1}]} {
+            set end "scan_out\[$chain\]"
+        }
         break
     }
     incr stitched [llength $flops]

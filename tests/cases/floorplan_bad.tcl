@@ -72,6 +72,15 @@ while {$flop eq ""} {
 [$flop findITerm CLK] connect $clock_net
 lappend expected chain/3
 
+# Chain 5 ending at a functional output instead of its scan output
+set scan_out [$block findBTerm {scan_out[5]}]
+set end_net [$scan_out getNet]
+$scan_out disconnect
+set other [$block findBTerm {axil_rdata[0]}]
+$other disconnect
+$other connect $end_net
+lappend expected chain/5
+
 write_def $::env(CASE_OUT)
 set file [open $::env(CASE_EXPECTED) w]
 puts $file [join $expected \n]
