@@ -25,16 +25,16 @@ pce_eco,setup_slack_ns,0.064738
 pce_eco,synth_cells,100696
 pce_eco,timed_endpoints,131124
 pce_eco,wire_length_um,1.06261e+06
-pce_fast,bench_page_cycles,688
-pce_fast,cell_area_um2,20945.1
+pce_fast,bench_page_cycles,677
+pce_fast,cell_area_um2,21086.4
 pce_fast,core_area_um2,41023.3
 pce_fast,die_area_um2,41920.9
 pce_fast,excepted_endpoints,0
 pce_fast,exceptions,4
-pce_fast,hold_slack_ns,0.008247
+pce_fast,hold_slack_ns,0.010302
 pce_fast,period_ns,0.909
-pce_fast,power_mw,187.531
-pce_fast,setup_slack_ns,0.00542
-pce_fast,synth_cells,100587
-pce_fast,timed_endpoints,130524
-pce_fast,wire_length_um,1.03829e+06
+pce_fast,power_mw,187.633
+pce_fast,setup_slack_ns,0.004945
+pce_fast,synth_cells,100988
+pce_fast,timed_endpoints,131124
+pce_fast,wire_length_um,1.03528e+06
