@@ -211,7 +211,8 @@ core period with hold on the common edges, the media outputs (197 ps for clock t
      - The layout at 909 ps rebuilds the enable tree with SLVT buffers and inverters along the output row, and hold
        repair leaves 10 ps of setup on the paths that it pads. The output registers may be clocked up to 45 ps later
        if that is not enough.
-     - Runs fast-1 to fast-3 (``runs/speed_grade.rst``), sign-off's setup check of level ``pce_fast``
+     - Runs fast-1 to fast-3 (``runs/speed_grade.rst``) and fast-4 (``runs/release_1.5.rst``), sign-off's setup
+       check of level ``pce_fast``
    * - T3
      - The ready input enables 2 x 258 registers, not 258.
      - low

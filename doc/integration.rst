@@ -139,9 +139,9 @@ the chip should hold the skew between the two clock ports below that figure at e
 ============== ============ ============= ==============================
 Level          Release      Skew bound    Run
 ============== ============ ============= ==============================
-``pce``        1.1          8.4 ps        signoff-10, commit d5f3acd
-``pce_eco``    1.4          8.6 ps        signoff-11, commit 3fe6110
-``pce_fast``   1.3          8.2 ps        signoff-10, commit d5f3acd
+``pce``        1.1          8.4 ps        signoff-12, commit ec53578
+``pce_eco``    1.4          8.6 ps        signoff-12, commit ec53578
+``pce_fast``   1.5          10.3 ps       signoff-12, commit ec53578
 ============== ============ ============= ==============================
 
 The latencies and crossings of release 1.1 were:
@@ -256,9 +256,9 @@ this note gives: the two clocks with matched edges, both resets, the supply bump
 Releases
 --------
 
-Releases 1.0 to 1.3 are each one commit whose ``make signoff``, in a clean checkout, built and signed off the levels
-named. Release 1.4 was signed off by ``make signoff-eco`` in the working checkout at its commit, with every result
-built by ``make`` from committed files.
+Releases 1.0 to 1.3 and 1.5 are each one commit whose ``make signoff``, in a clean checkout, built and signed off
+the levels named. Release 1.4 was signed off by ``make signoff-eco`` in the working checkout at its commit, with every
+result built by ``make`` from committed files.
 
 ======= ======= ================================================================ ============== =====================
 Release Commit  Layout                                                           Sign-off run   Record
@@ -270,12 +270,13 @@ Release Commit  Layout                                                          
                 (with levels ``pce`` and ``pce_eco``)
 1.4     3fe6110 level ``pce_eco``, release 1.2 with the encode budget, laid out    signoff-11     ``runs/release_1.4.rst``
                 afresh at 1.0 GHz
+1.5     ec53578 level ``pce_fast``, the 1.1 GHz speed grade of release 1.4        signoff-12     ``runs/release_1.5.rst``
+                (with levels ``pce`` and ``pce_eco``)
 ======= ======= ================================================================ ============== =====================
 
-Release 1.3's run rebuilt levels ``pce`` and ``pce_eco`` with final DEFs byte for byte those of releases 1.1 and 1.2,
-so their views are unchanged; release 1.0's layout is built only from its own commit. Release 1.4's run signed off
-level ``pce_eco`` alone. Its layout was built again from a clean checkout, byte for byte, and the inputs of levels
-``pce`` and ``pce_fast`` are those of release 1.3.
+Release 1.5's run rebuilt levels ``pce`` and ``pce_eco`` with final DEFs byte for byte those of releases 1.1 and
+1.4, so their views are unchanged. Release 1.0's layout is built only from its own commit, and release 1.3's speed
+grade from d5f3acd.
 
 Release 1.4
 -----------
@@ -307,23 +308,23 @@ release 1.1, and release 1.2's ECO stages still build release 1.2's layout, from
 Speed grade at 1.1 GHz
 ----------------------
 
-For a part that clocks its core at 1.1 GHz, the block comes as a speed grade of release 1.2 (level ``pce_fast``,
-release 1.3): release 1.2's function, RTL and interface, without the encode budget of release 1.4, laid out afresh
-for a 909 ps ``clk`` and a 1,818 ps ``ctl_clk``
-(``doc/spec.rst``, ``runs/speed_grade.rst``). It drops into release 1.2's place in the chip. The outline, every pin's
-shape, layer and position, the pin order and the M8 to M9 supply straps are release 1.2's, so the abstract, the bump
-plan and the chip's wiring to the block stay as they are. Sign-off checks this against release 1.2's final layout
-(the ``[frozen]`` table of ``signoff/pce_fast.toml``).
+For a part that clocks its core at 1.1 GHz, the block comes as a speed grade (level ``pce_fast``, release 1.5):
+release 1.4's function, RTL and interface, encode budget included, laid out afresh for a 909 ps ``clk`` and a
+1,818 ps ``ctl_clk`` (``doc/spec.rst``, ``runs/release_1.5.rst``). It drops into release 1.2's place in the chip, as
+release 1.4 does. The outline, every pin's shape, layer and position, the pin order and the M8 to M9 supply straps
+are release 1.2's, so the abstract, the bump plan and the chip's wiring to the block stay as they are. Sign-off
+checks this against release 1.2's final layout (the ``[frozen]`` table of ``signoff/pce_fast.toml``).
 
 The speed grade has its own set of views, built under ``build/fast/`` by ``make fast-views``, in place of the files
 below: ``build/fast/layout/final.gds`` and ``build/fast/views/``. Its constraints and timing models are for 909 ps,
-with the port budgets unchanged. A chip that runs the core at 1.0 GHz should take release 1.4, since the speed grade
-lacks its encode budget, and must take the timing models, netlist and GDS of one layout together, since the cells
-inside differ. ``doc/pin_order.rst`` holds for both.
+with the port budgets unchanged. The encode budget counts cycles, so the speed grade completes the one-bank stream
+every 753 to 770 cycles at four lanes, as release 1.4 does, or about 700 ns a page at 1.1 GHz. A chip must take the
+timing models, netlist and GDS of one layout together, since the cells inside differ. ``doc/pin_order.rst`` holds
+for both.
 The speed grade's lane-to-bank table at 909 ps is ``doc/lane_bank_fast.csv``, in the same columns as the table below
 (generated by ``make lane-bank-table`` on its final layout, within ``make signoff-fast``). Its power at TT with the
-workload's activity is 187.5 mW at 1.1 GHz, 153.9 mW of it in the register files, and its static drop 1.84% per
-rail (signoff-fast-2, and the same in the release run signoff-10).
+workload's activity is 187.6 mW at 1.1 GHz, 153.9 mW of it in the register files, and its static drop 1.96% on VDD
+and 1.84% on VSS (signoff-12).
 
 Hand-off views
 --------------
@@ -366,17 +367,17 @@ release run.
 Known limitations
 -----------------
 
-The released layouts (release 1.1 as level ``pce``, release 1.4 as level ``pce_eco`` and release 1.3's speed grade
+The released layouts (release 1.1 as level ``pce``, release 1.4 as level ``pce_eco`` and release 1.5's speed grade
 as level ``pce_fast``) are signed off, with these limitations of the design and of its checks:
 
-- Releases 1.1 and 1.3 (levels ``pce`` and ``pce_fast``) keep the fixed encode cap at 200 cycles, after which every
-  candidate still enters a lane's window. A stream of pages whose dictionary words all lie in one count-table bank
-  completes only every 1,073 to 1,102 cycles on release 1.2's RTL, which the speed grade shares
-  (``make rate-lanes-bad``), and on release 1.1's, so only release 1.4 sustains a page every 800 cycles for every
-  stream of pages. The speed grade is not laid out with the encode budget.
-- The speed grade (level ``pce_fast``) keeps +5.4 ps of setup at SS, on the media output's ready input, and +9.7 ps
-  on the media inputs. Its flow's hold repair reads port paths more pessimistically than sign-off, and leaves 10 ps
-  of setup in its own timer on the paths that it pads (``runs/speed_grade.rst``).
+- Release 1.1 (level ``pce``) keeps the fixed encode cap at 200 cycles, after which every candidate still enters a
+  lane's window. A stream of pages whose dictionary words all lie in one count-table bank completes only every
+  1,073 to 1,102 cycles on its RTL, as on release 1.2's (``make rate-lanes-bad``). Releases 1.4 and 1.5 sustain a
+  page every 800 cycles for every stream of pages.
+- The speed grade (level ``pce_fast``) keeps +4.9 ps of setup at SS, on the media input ``media_in_data[65]``, and
+  +11.7 ps on the write-notify inputs. Its flow's hold repair reads port paths more pessimistically than sign-off,
+  and leaves 10 ps of setup in its own timer on the paths that it pads (``runs/speed_grade.rst``). On the media
+  inputs those hold buffers take 124 ps of the 161 ps that a path has at SS (``runs/release_1.5.rst``).
 - The block has about twice the 50,000 cells of the estimate, for the reasons given in the planned size of
   ``doc/spec.rst``. The sign-off size check allows 150,000.
 - Leakage figures come from OpenSTA's power engine, which weighs Liberty leakage states as if the pins of each
@@ -421,8 +422,9 @@ as level ``pce_fast``) are signed off, with these limitations of the design and 
   detailed in `What rests on an estimate`_ below.
 - Equivalence and sign-off's rtl check compare with ``scan_en`` and ``test_mode`` at 0. The scan chains are checked
   by the project's scan shift simulation, and capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed.
-- Sign-off's rtl check is not a full proof. 8 of its 97,002 compare points (the free-entry counts of the encode
-  windows) rest on 20,000 random cycles. Its equiv check and the project's own equivalence check passed on a proof.
+- Sign-off's rtl check is not a full proof. Some of its compare points (the free-entry counts of the encode
+  windows) rest on 20,000 random cycles: 8 of 97,002 at level ``pce``, 8 of 97,455 at ``pce_eco`` and 11 of 97,455 at
+  ``pce_fast`` (signoff-12). Its equiv check and the project's own equivalence check passed on a proof.
 - In a plain timing session the kit's clock gate drops its clock arc when SE is held at 1, which leaves the gated
   flops of shift mode untimed. The view check reads the sequential libraries without that arc's condition, as
   `Scan`_ tells the integrator to do.

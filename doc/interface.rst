@@ -258,8 +258,8 @@ write to it, or to a read-only register, changes nothing and answers SLVERR. Oth
      - ``ID``
      - RO
      - ``0x50434503``
-     - ``[31:8]`` ``PCE`` in ASCII, ``[7:0]`` version: 3 from release 1.4, 2 in releases 1.2 and 1.3, 1 in releases
-       1.0 and 1.1
+     - ``[31:8]`` ``PCE`` in ASCII, ``[7:0]`` version: 3 in releases 1.4 and 1.5, 2 in releases 1.2 and 1.3, 1 in
+       releases 1.0 and 1.1
    * - ``0x004``
      - ``CONFIG``
      - RW

@@ -534,10 +534,12 @@ Speed grade at 1.1 GHz
 ----------------------
 
 The controller's next part clocks its core at 1.1 GHz. For it the block has a speed grade, level ``pce_fast``, with
-release 1.2's function and RTL (``eco/rtl.patch`` on the frozen RTL), laid out afresh for the shorter period. It is a
-drop-in for release 1.2: the outline, every pin's shape, side and order, and the M8 to M9 supply grid stay as they
+release 1.4's function and RTL (``eco/rtl.patch`` and ``eco/rate.patch`` on the frozen RTL), encode budget included,
+laid out afresh for the shorter period. It is a drop-in for release 1.2: the outline, every pin's shape, side and order, and the M8 to M9 supply grid stay as they
 are, and everything below M8 is laid out again. The lane schedulers fix the latencies, so no stage is added. A path
-that layout alone can't close is reported with its figure.
+that layout alone can't close is reported with its figure. The passes and caps count cycles, so their figures hold
+at 909 ps too. A page every 800 cycles is one every 727 ns, and the one-bank stream completes a page every 753 to
+770 cycles at four lanes (``make rate-lanes``; 760 to 770 in the speed grade's sign-off bench, signoff-12).
 
 .. list-table::
    :header-rows: 1

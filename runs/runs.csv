@@ -54,3 +54,7 @@ rate-1,14_final (pce_eco 1.4),36.8,0.0,10.2,,0,123063,63.1,encode_budget.rst
 rate-2,14_final (pce_eco 1.4),62.0,0.0,10.2,1,0,123585,63.2,encode_budget.rst
 signoff-eco-2,final (pce_eco 1.4),64.7,0.0,8.6,,0,123585,63.2,release_1.4.rst
 signoff-11,final (pce_eco 1.4),64.7,0.0,8.6,,0,123585,63.2,release_1.4.rst
+fast-4,14_final (pce_fast 1.5),1.2,0.0,8.7,2,0,122612,63.0,release_1.5.rst
+signoff-12,final,48.7,0.0,8.4,0,0,122803,62.8,release_1.5.rst
+signoff-12,final (pce_eco 1.4),64.7,0.0,8.6,,0,123585,63.2,release_1.5.rst
+signoff-12,final (pce_fast 1.5),4.9,0.0,10.3,,0,122612,63.0,release_1.5.rst

@@ -1,9 +1,10 @@
 1.1 GHz speed grade
 ===================
 
-The speed grade (level ``pce_fast``) is release 1.2's function laid out afresh for a 909 ps core clock and a
-1,818 ps control clock, in release 1.2's outline, pins and M8 to M9 supply grid. This record keeps the timing of the
-existing layouts at the new clock, each run that decided something, and the result against release 1.2.
+The speed grade of release 1.3 (level ``pce_fast``) is release 1.2's function laid out afresh for a 909 ps core clock
+and a 1,818 ps control clock, in release 1.2's outline, pins and M8 to M9 supply grid. This record keeps the timing
+of the existing layouts at the new clock, each run that decided something, and the result against release 1.2.
+Release 1.5 builds the speed grade from release 1.4's RTL with the same flow and settings (``release_1.5.rst``).
 
 What exists, timed at 909 ps
 ----------------------------
